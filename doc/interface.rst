@@ -1,0 +1,401 @@
+====================
+Ports and Registers
+====================
+
+Grimsby-IFU is the module ``grimsby_ifu #(parameter QUEUE_DEPTH = 24)``. Every
+port except the clocks, resets and scan is registered at the boundary. Every
+handshake is valid/ready, and a transfer happens at a rising edge of the
+port's clock at which both are 1. An output's valid, once 1, stays 1 with its
+payload unchanged until its transfer, except when its domain is reset.
+
+Cycle numbers count ``core_clk`` cycles. "Cycle ``x``" is the cycle that ends
+with edge ``x``, so a transfer in cycle ``x`` completes at that edge. The
+budget column gives the input or output delay, counted from the mean clock
+arrival at the port registers, with a minimum of 0. Bundle, template and queue
+entry layouts are given in Grimsby-IFU Specification, sections Bundle format
+and Queue entry.
+
+
+Clocks, resets and scan
+=======================
+
+=================  ===  =====  ==========  ==================================
+port               dir  width  clock       notes
+=================  ===  =====  ==========  ==================================
+``core_clk``       in   1                  0.952 ns, 10 ns in shift
+``axi_clk``        in   1                  ``core_clk`` / 2, edge-aligned,
+                                           10 ns in shift
+``core_rst_n``     in   1      async       active low, at least 2 cycles
+``axi_rst_n``      in   1      async       active low, at least 2 cycles
+``scan_en``        in   1                  0 in func, 1 in shift, test
+                                           enable of every clock gate
+``scan_in``        in   16     shift only  chain inputs, unread in RTL
+``scan_out``       out  16     shift only  chain outputs, 0 in RTL
+=================  ===  =====  ==========  ==================================
+
+Chain 15 holds the ``axi_clk`` flops, chains 0 to 14 the ``core_clk`` flops.
+
+
+Instruction cache
+=================
+
+==================  ===  =====  ========  ======  ============================
+port                dir  width  clock     budget  content
+==================  ===  =====  ========  ======  ============================
+``ic_req_valid``    out  1      core_clk  380 ps  line request
+``ic_req_addr``     out  43     core_clk  380 ps  line address ``pc[44:2]``
+``ic_req_tag``      out  11     core_clk  380 ps  ``{epoch[2:0], wave[4:0],
+                                                  slot[2:0]}``
+``ic_req_ready``    in   1      core_clk  380 ps
+``ic_fill_valid``   in   1      core_clk  380 ps
+``ic_fill_addr``    in   43     core_clk  380 ps  line address of the line
+``ic_fill_tag``     in   11     core_clk  380 ps  the request's tag
+``ic_fill_data``    in   256    core_clk  380 ps  word ``k`` is
+                                                  ``data[64k+63:64k]``
+``ic_fill_error``   in   1      core_clk  380 ps  the line is in error
+``ic_fill_ready``   out  1      core_clk  380 ps  1 whenever the core domain
+                                                  is out of reset
+==================  ===  =====  ========  ======  ============================
+
+A request stays in the output register until it is taken. At most one new
+request is chosen per cycle, among the 32 waves in round-robin order. The
+cache may return fills in any order and after any delay. The block writes a
+fill only when the wave's window is valid, the slot ``tag[2:0]`` equals
+``addr[2:0]`` and is pending, the address lies in the window and the tag's
+epoch equals the wave's epoch. Every other fill is accepted, dropped and
+counted in DROPPED. A written line with ``ic_fill_error`` set makes each
+bundle that covers it a fault.
+
+
+PC redirect
+===========
+
+==================  ===  =====  ========  ======  ============================
+port                dir  width  clock     budget  content
+==================  ===  =====  ========  ======  ============================
+``redir_valid``     in   1      core_clk  520 ps
+``redir_wave``      in   5      core_clk  520 ps  global wave
+``redir_pc``        in   45     core_clk  520 ps  word address
+``redir_kind``      in   2      core_clk  520 ps  0 launch, 1 taken,
+                                                  2 not taken, 3 stop
+``redir_ready``     out  1      core_clk  520 ps  a flop, from registered
+                                                  state only
+==================  ===  =====  ========  ======  ============================
+
+The intake holds three redirects (the input register and two FIFO entries),
+and ``redir_ready`` is 1 while it has room. Redirects are taken from the
+intake in arrival order. A redirect handshaked in cycle ``r`` reaches its
+wave's pending register at the end of ``r+1`` at the earliest and is applied
+at the end of ``r+2`` at the earliest. A launch to an idle wave on an idle
+request port gives ``ic_req_valid`` in cycle ``r+4``. The effect of each kind
+is given in Grimsby-IFU Specification, section Redirects.
+
+
+Unit queues
+===========
+
+NAME is one of ``valu0``, ``valu1``, ``sfu``, ``tex``, ``salu``, ``exp``
+(queue index 0 to 5).
+
+=================  ===  =====  ========  ======  =============================
+port               dir  width  clock     budget  content
+=================  ===  =====  ========  ======  =============================
+``q_NAME_valid``   out  1      core_clk  475 ps  head register holds a slot
+``q_NAME_data``    out  64     core_clk  475 ps  queue entry
+``q_NAME_ready``   in   1      core_clk  475 ps  the unit takes the head
+=================  ===  =====  ========  ======  =============================
+
+Each queue delivers one slot per cycle while its ready is 1. A wave's slots
+reach every queue in program order. A bundle's slots enter the queues in the
+same cycle, and its first and last bits mark its slots over all queues.
+
+
+Literal ports
+=============
+
+P is 0 or 1. ``lit0_`` reads port 0's store (waves 0 to 15) and ``lit1_``
+port 1's (waves 16 to 31).
+
+======================  ===  =====  ========  ======  ========================
+port                    dir  width  clock     budget  content
+======================  ===  =====  ========  ======  ========================
+``litP_req_valid``      in   1      core_clk  430 ps
+``litP_req_wave``       in   4      core_clk  430 ps  local wave, global
+                                                      ``{P, wave}``
+``litP_req_ptr``        in   5      core_clk  430 ps  literal pointer
+``litP_req_release``    in   1      core_clk  430 ps  free the literal after
+                                                      this read
+``litP_req_ready``      out  1      core_clk  430 ps  a flop
+``litP_resp_valid``     out  1      core_clk  430 ps
+``litP_resp_data``      out  64     core_clk  430 ps  ``{32{lit[31]},
+                                                      lit[31:0]}``
+``litP_resp_ready``     in   1      core_clk  430 ps
+======================  ===  =====  ========  ======  ========================
+
+Requests are read in order, one per cycle, and each gets exactly one
+response, in request order. A request handshaked in cycle ``r`` is read from
+the macro at the end of ``r+1``, or at the end of the cycle after the
+previous request's read if that is later. The read waits one cycle more when
+the same macro row is written at that edge. The response is valid two cycles
+after the read edge, so a request with no wait has ``resp_valid`` in ``r+3``,
+and one that waited for a write in ``r+4``.
+
+With ``resp_ready`` held at 1 and no write collision, ``req_ready`` stays 1
+and one request per cycle is served. While responses wait for
+``resp_ready``, reads may pause and ``req_ready`` may fall, and no response
+is lost. A literal is in use from its allocation until the read of a request
+with ``release`` set, and its lane can be allocated again from the cycle
+after that read. A read of a literal that is not in use returns unspecified
+data.
+
+
+AXI4-Lite
+=========
+
+All AXI ports are on ``axi_clk`` with a budget of 760 ps. There are no
+protection signals.
+
+===================  ===  =====  =========================================
+port                 dir  width  content
+===================  ===  =====  =========================================
+``s_axi_awvalid``    in   1
+``s_axi_awready``    out  1
+``s_axi_awaddr``     in   12     byte address
+``s_axi_wvalid``     in   1
+``s_axi_wready``     out  1
+``s_axi_wdata``      in   32
+``s_axi_wstrb``      in   4      byte enables
+``s_axi_bvalid``     out  1
+``s_axi_bready``     in   1
+``s_axi_bresp``      out  2      00 OKAY, 10 SLVERR
+``s_axi_arvalid``    in   1
+``s_axi_arready``    out  1
+``s_axi_araddr``     in   12     byte address
+``s_axi_rvalid``     out  1
+``s_axi_rready``     in   1
+``s_axi_rdata``      out  32
+``s_axi_rresp``      out  2      00 OKAY, 10 SLVERR
+===================  ===  =====  =========================================
+
+The slave serves one access at a time. When it is idle and both domains are
+out of reset, ``awready``, ``wready`` and ``arready`` are 1. The address and
+data of a write may be taken in either order or together, and the write is
+performed once both are in. While an access is in progress all three readies
+are 0. The response (``bvalid`` or ``rvalid``) rises within eight
+``axi_clk`` cycles of the access's last request handshake, and the slave is
+idle again within eight ``axi_clk`` cycles of the response handshake.
+
+An address with ``addr[1:0]`` not 0, or one that no register occupies,
+answers SLVERR with read data 0, and a write to it has no effect. A write to
+a read-only register is ignored and answers OKAY. ``wstrb`` applies per byte
+to every writable register except SNAPSHOT.
+
+
+Registers
+=========
+
+The registers are 32 bits wide, in the ``core_clk`` domain, and reset with
+the core domain. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - INFO
+     - RO
+     - constant
+     - [7:0] ``QUEUE_DEPTH``, [15:8] 32 (waves), [23:16] 6 (queues)
+   * - 0x010
+     - WEIGHT0
+     - RW
+     - 0x11111111
+     - [4k+3:4k] weight of wave k, for waves 0 to 7
+   * - 0x014
+     - WEIGHT1
+     - RW
+     - 0x11111111
+     - [4k+3:4k] weight of wave 8+k
+   * - 0x018
+     - WEIGHT2
+     - RW
+     - 0x11111111
+     - [4k+3:4k] weight of wave 16+k
+   * - 0x01C
+     - WEIGHT3
+     - RW
+     - 0x11111111
+     - [4k+3:4k] weight of wave 24+k
+   * - 0x020 + 4q
+     - THRESH0 to THRESH5
+     - RW
+     - ``QUEUE_DEPTH``
+     - [4:0] threshold of queue q (valu0, valu1, sfu, tex, salu, exp)
+   * - 0x040
+     - STATUS
+     - RO
+     - 0
+     - [5:0] queue q has no free entry against its threshold, [6] some FAULT
+       bit is set
+   * - 0x044
+     - FAULT
+     - RW1C
+     - 0
+     - bit w: wave w took a fault (malformed template or fill error)
+   * - 0x048
+     - DROPPED
+     - RO
+     - 0
+     - [15:0] fills dropped since core reset, saturating at 0xFFFF
+   * - 0x050
+     - SNAPSHOT
+     - WO
+     - none
+     - a write copies the seven counters, a read returns 0
+   * - 0x060 + 4q
+     - SNAP_SLOTS0 to SNAP_SLOTS5
+     - RO
+     - 0
+     - [31:0] slots accepted into queue q, at the last snapshot
+   * - 0x078
+     - SNAP_CYCLES
+     - RO
+     - 0
+     - [31:0] ``core_clk`` cycles since core reset, at the last snapshot
+
+A weight of 0 behaves as 1. A write to THRESHq with ``wstrb[0]`` set stores
+``max(2, min(wdata[4:0], QUEUE_DEPTH))``, and the new threshold governs the
+queue's free flags from the second cycle after the core side performs the
+write. A queue above a lowered threshold loses nothing and accepts no slot
+until its occupancy falls below the threshold. STATUS bits are live. A FAULT
+bit is set in the cycle its faulting bundle leaves S2, and writing 1 clears
+it.
+
+The six slot counters are free-running 32-bit counters that add, each cycle,
+the number of slots accepted into their queue (0 to 2, fault slots included),
+and wrap. The cycle counter is 0 in the first cycle after core reset and
+counts every ``core_clk`` cycle. A write to SNAPSHOT, whatever its data and
+strobes, copies all seven counters as they stand at the start of the cycle in
+which the core side performs it.
+
+
+Resets
+======
+
+Each raw reset is sampled at the rising edges of its own clock through two
+flops. When the raw reset is first sampled low at edge ``k``, the domain's
+synchronized reset is 1 after edge ``k+1``. When it is first sampled high
+at edge ``j``, the synchronized reset is 0 after edge ``j+1``.
+
+Core domain:
+
+* Every core valid and ready output is 0 from edge ``k+1`` until edge
+  ``j+1``, so the last transfer before the reset can complete at edge
+  ``k+1``. The logic resets at every edge from ``k+2`` to ``j+1``.
+* From edge ``j+1``, ``ic_fill_ready``, ``redir_ready`` and both
+  ``litP_req_ready`` are 1 and every queue and response valid is 0, so a
+  transfer can complete at edge ``j+2``, the first edge after the reset.
+* The state after a core reset is given in Grimsby-IFU Specification,
+  section Resets. Fills for requests made before the reset are accepted,
+  dropped and counted.
+
+AXI domain, with ``k`` and ``j`` counted in ``axi_clk`` edges:
+
+* ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0 from
+  edge ``k+1`` until edge ``j+1``. An access in progress is abandoned without
+  a response. A write that had already passed to the core side takes effect.
+* From edge ``j+1`` the slave is idle and its readies are 1, provided the
+  core domain is out of reset and the core side has finished any access it
+  was given, so an access can be taken at edge ``j+2``.
+* Core traffic and the register contents are not affected.
+
+While the core domain is in reset, ``awready``, ``wready`` and ``arready``
+are 0. An access already accepted when the core domain enters reset completes
+with SLVERR and read data 0.
+
+
+Fixed latencies
+===============
+
+==========================================  ==============================
+from                                        to
+==========================================  ==============================
+selection of a bundle in cycle ``c``        written into its queue at the
+                                            end of ``c+5``, ``q_valid`` in
+                                            ``c+6`` when the queue is empty
+fill handshake in cycle ``f``               wave selectable in ``f+3`` at
+                                            the earliest
+fill handshake for a launched wave on an    first ``q_valid`` in ``f+9``
+idle port
+literal request handshake in ``r``          ``resp_valid`` in ``r+3``,
+                                            ``r+4`` after a write collision
+redirect handshake in ``r``                 applied at the end of ``r+2``
+                                            at the earliest
+read of a literal with ``release`` set      lane can be allocated in the
+                                            next cycle
+==========================================  ==============================
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - a fill write and a bundle read on one port's fetch-buffer macros in
+       one cycle
+     - The fill wins. The port selects no wave in that cycle, a bundle held
+       in R1 is dropped, and the read is repeated when the wave is selected
+       again.
+   * - a literal read and a literal write to the same macro row at one edge
+     - The read waits one cycle and returns the newly written row. Nothing is
+       forwarded.
+   * - a redirect and a bundle of the same wave in S1 to S4
+     - The redirect waits in the wave's pending register. The wave is not
+       selected again, a bundle of it held in R1 is dropped, and the redirect
+       applies once the bundles in R2 to R4 have been accepted or dropped.
+   * - a second redirect for a wave whose redirect is still pending
+     - It waits at the head of the intake, and the redirects behind it wait
+       too, until the pending one is applied.
+   * - redirects for different waves
+     - Each applies on its own wave's condition. Their order across waves is
+       free.
+   * - slots of both ports for one queue in one cycle
+     - Port 0's slots are written first, then port 1's, each in slot order.
+       Order across waves is free. Each wave's slots stay in program order.
+   * - both ports' bundles for queues without room for both
+     - The priority port is accepted if it fits alone. The other is accepted
+       only if both fit, counting the priority port's demand even when it is
+       refused. A refused priority port keeps priority, and a port refused
+       while the other was accepted takes it.
+   * - a fill for a line that is no longer wanted (window cleared, slot
+       reused, epoch changed, address outside the window)
+     - It is accepted, dropped and counted in DROPPED.
+   * - a redirect apply, a line request and a fill's present bit for one
+       wave at one edge
+     - They take effect in that order. A fill that passed its check but
+       whose slot is cleared or reused at the same edge writes the macros,
+       leaves no present bit and is not counted.
+   * - line requests of several waves
+     - One per cycle in round-robin order. Their order across waves is free.
+   * - fills returned for several requests
+     - Any order is accepted.
+   * - allocation of a lane and the read that releases it, in one cycle
+     - The lane is still in use in that cycle and free from the next.
+   * - a fault setting a FAULT bit and a write clearing it, in one cycle
+     - The bit stays set.
+   * - a SNAPSHOT write and counter increments in one cycle
+     - The snapshot takes the counts before that cycle's increments.
+   * - an AXI read and write taken at the same edge
+     - The write is performed first, then the read.
+   * - a THRESH write and a queue above the new threshold
+     - No entry is lost. The queue accepts nothing until its occupancy falls
+       below the new threshold.

@@ -1,0 +1,903 @@
+=========================
+Grimsby-IFU Specification
+=========================
+
+Grimsby-IFU fetches instruction bundles for the 32 resident waves of one
+shader core and steers their slots into six execution unit queues. Two issue
+ports each take one bundle per clock. Waves 0 to 15 belong to port 0 and waves
+16 to 31 to port 1, and the local wave index within a port is ``wave[3:0]``.
+The block is closed flat as ``grimsby_ifu`` on ASAP7 with RVT and LVT cells
+only, at 1.05 GHz (``core_clk`` period 0.952 ns) at the SS corner
+(0.63 V, 100 C).
+
+A wave fetches 256-bit lines from the instruction cache into its own window of
+eight lines in the port's fetch buffer. Each clock, each port selects one
+ready wave, reads the bundle at its PC from four word-interleaved macros,
+decodes the bundle's template, writes its literals into the port's literal
+store and presents up to four 64-bit slots to the bundle accept. An accepted
+bundle enters the unit queues whole, two writes per queue per clock at most.
+Selection to queue write takes six cycles.
+
+Every port is a valid/ready interface registered at the block boundary. The
+ports, the registers and the outcome wherever requests meet are given in
+Ports and Registers.
+
+The one sizing parameter is ``QUEUE_DEPTH``, the number of entries of each
+unit queue including its head register. It is planned at 24, legal from 8
+to 30, and is set by the first synthesis to come nearest 85,000 placed
+instances.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - module
+     - instances
+     - contents
+   * - ``ifu_fetch_ctrl``
+     - 1
+     - per-wave PC, state, line window and pending redirect, line request
+       arbiter, redirect intake, fill check and fill write stage
+   * - ``ifu_issue_arb``
+     - 2
+     - weighted round-robin selection among the port's 16 waves
+   * - ``ifu_fetch_buffer``
+     - 2
+     - four ``fakeram7_128x64`` behind ``ifu_sram_sp``, fill write, bundle
+       read, 256-bit rotate, R1 and R2
+   * - ``ifu_decode``
+     - 2
+     - template decode, checks, S2 write-back, slot and literal extraction,
+       per-queue slot counts, R3 and R4
+   * - ``ifu_literal_store``
+     - 2
+     - two ``fakeregfile_128x64`` behind ``ifu_sram_2clk``, allocation,
+       in-use bits, literal read port
+   * - ``ifu_steer``
+     - 1
+     - bundle accept for both ports, 8-to-12 crossbar, twelve write-port
+       registers (R5)
+   * - ``ifu_unit_queue``
+     - 6
+     - ``QUEUE_DEPTH`` x 64-bit flop queue, two writes and one pop per clock,
+       registered head, free flags
+   * - ``ifu_csr``
+     - 1
+     - AXI4-Lite slave on ``axi_clk``, weights, thresholds, status, fault,
+       dropped fills, slot counters and snapshot
+   * - ``ifu_clock_gate``
+     - many
+     - ``ICGx1_ASAP7_75t_R`` with test enable
+   * - ``ifu_reset_sync``
+     - 2
+     - reset synchronizer, one for each clock domain
+
+The queue index ``q`` runs from 0 to 5 in the order valu0, valu1, sfu, tex,
+salu, exp. The steering accept and the fetch control carry most of the
+design's hazards.
+
+
+Bundle format
+=============
+
+A word is 64 bits, and the PC is a 45-bit word address (``pc[44:0]``, byte
+address bits 47:3). A line holds four words. Its line address is ``pc[44:2]``
+and the word within the line is ``pc[1:0]``.
+
+A bundle starts at any word and is one to four words long, so it may straddle
+two lines. The bundle is taken as a 256-bit vector ``b`` whose word ``k`` is
+``b[64k+63:64k]``. Words beyond the bundle's length are ignored. The vector is
+split into eight 32-bit parcels ``p[i] = b[32i+31:32i]``.
+
+Template
+--------
+
+``p[0][15:0]`` is the template ``t``. ``p[0][31:16]`` is reserved and
+ignored. Slot ``i`` (0 to 3) is described by ``t[4i+3:4i]``.
+
+=================  ==========================================================
+field              meaning
+=================  ==========================================================
+``t[4i+2:4i]``     queue code of slot ``i``
+``t[4i+3]``        slot ``i`` carries a literal
+=================  ==========================================================
+
+======  ========  ========
+code    queue     ``q``
+======  ========  ========
+0       none
+1       valu0     0
+2       valu1     1
+3       sfu       2
+4       tex       3
+5       salu      4
+6       exp       5
+7       reserved  (malformed)
+======  ========  ========
+
+S is the number of slots (nonzero codes) and L the number of literal bits set.
+Slot ``i`` carries instruction parcel ``1+i``. The literals follow the slots,
+and the literal of the ``j``-th literal-carrying slot in slot order is parcel
+``1+S+j``. The bundle uses ``N = 1+S+L`` parcels, its length is
+``ceil(N/2)`` words, and the next PC is the PC plus the length.
+
+A slot is branch class when it is a salu slot (code 5) whose instruction has
+bit 31 set.
+
+Malformed templates
+-------------------
+
+A template is malformed when any of these holds:
+
+* a slot field has code 7,
+* a nonzero code follows a zero code (the slots are not packed),
+* a literal bit is set on an empty slot,
+* S is 0,
+* more than two slots name one queue,
+* N is greater than 8.
+
+Lines covered
+-------------
+
+A bundle at PC covers line ``L = pc[44:2]`` always, and line ``L+1`` when
+``pc[1:0]`` plus its length is greater than 4. The length is only known in S2,
+so S0 reads both candidate lines and S2 decides which of them count.
+
+
+Queue entry
+===========
+
+Each slot is formatted in S3 to the 64-bit queue entry that appears on
+``q_NAME_data``.
+
+=========  ===================================================================
+bits       field
+=========  ===================================================================
+31:0       instruction, or for a fault slot ``{14'b0, kind[1:0], template}``
+           with kind 1 for a malformed template and 2 for a fill error
+36:32      wave (global, 0 to 31)
+41:37      literal pointer, 0 when the slot has no literal
+42         literal valid
+43         fault slot
+44         first slot of its bundle (position 0)
+45         last slot of its bundle, counted over all queues
+47:46      slot position ``i`` in the bundle
+63:48      bundle PC bits 15:0 (word address)
+=========  ===================================================================
+
+A fault slot goes to the salu queue with position 0, first and last set,
+literal valid 0 and pointer 0, and carries the faulting bundle's PC. A bundle
+with S slots has its last bit on the slot at position S-1.
+
+
+Pipeline
+========
+
+Each port has its own six-stage pipeline. The steering stage S4 joins the two
+ports, and the unit queues are shared.
+
+=====  ========  ==========================================  ================
+stage  name      work                                        register at end
+=====  ========  ==========================================  ================
+S0     select    the issue arbiter picks a ready wave, the   R1
+                 fetch buffer drives the four macro rows
+S1     read      macro outputs, 256-bit rotate to the        R2
+                 bundle start
+S2     decode    template decode, checks, length, PC         R3
+                 write-back into fetch control
+S3     extract   slots formatted to 64 bits, literals        R4
+                 allocated and written, per-queue counts
+S4     steer     accept for both ports, crossbar             R5 (12 registers)
+S5     write     write-port registers into queue entries     queue entry
+=====  ========  ==========================================  ================
+
+R1 holds the selected wave, its PC, the presence copies and a valid bit. The
+macro address pins are driven combinationally in S0, so the macros read at
+the edge that loads R1. R2 holds the rotated 256-bit bundle, wave, PC,
+presence copies and valid. R4 holds four formatted slots, the slot valid bits,
+each slot's queue index and the bundle's demand on each queue (0 to 2).
+
+Cycle by cycle
+--------------
+
+For a bundle selected in cycle ``c`` with no hold and an empty queue:
+
+=======  ======  ============================================================
+cycle    stage   event
+=======  ======  ============================================================
+c        S0      wave selected, macros read and R1 loaded at the end of c
+c+1      S1      macro outputs rotated, R2 loaded at the end of c+1
+c+2      S2      decode and checks, R3 and the wave's PC and state written at
+                 the end of c+2
+c+3      S3      slots formatted and literals allocated, R4 loaded at the end
+                 of c+3, literals written at the end of c+4
+c+4      S4      accept, R5 loaded at the end of c+4
+c+5      S5      R5 written into the queue, straight into the head register
+                 when the queue is empty
+c+6              ``q_valid`` is 1
+=======  ======  ============================================================
+
+Selection to queue write is six cycles. A wave is selectable again in c+3,
+once S2 has written its next PC, so one wave issues at most every third cycle
+and a port needs three ready waves to issue every cycle.
+
+Macro ``m`` of the port holds word ``m`` of every line. For a bundle of wave
+``w`` at ``pc``, macro ``m`` reads row ``{w, s}`` with ``s = L[2:0]`` when
+``m >= pc[1:0]`` and ``s = (L+1)[2:0]`` otherwise. Bundle word ``k`` is the
+output of macro ``(pc[1:0]+k) mod 4``, so four consecutive words from any start
+come from one access.
+
+Fill to selection
+-----------------
+
+A fill handshake in cycle ``f`` loads the fill input register at the end of
+``f``. The fill check runs in ``f+1``. In ``f+2`` the port's ``fill_we`` is 1,
+and the macro write and the setting of the present bit happen at the end of
+``f+2``. The wave can be selected in ``f+3`` at the earliest, and is selected
+exactly then when its port is idle. The first bundle after a launch therefore
+reaches ``q_valid`` in ``f+9``. The testbench's latency figure is the first
+``q_valid`` cycle minus ``f`` minus 3, which the design gives as 6 against the
+limit of 7.
+
+
+Selection and hold
+==================
+
+Selectable waves
+----------------
+
+A wave is ready for selection when all of these hold:
+
+* it is running (not idle, not parked),
+* it has no pending redirect,
+* it has no bundle in R1 or R2 of its port,
+* the line of its PC is in the window and present,
+* if a bundle at this PC was dropped for an absent next line (the wave's
+  wait-next flag), that next line is present.
+
+The ready vector of each port comes from registered state in fetch control.
+
+Presence copies
+---------------
+
+At S0 the present and error bits of line ``L`` and line ``L+1`` are sampled
+with the macro read and carried in R1 and R2. Line ``L+1`` counts as present
+only when it is inside the window, that is when ``L`` is not the window's top
+line. S2 uses only these copies. A fill that lands between the read and the
+check therefore cannot let words that were read before it issue.
+
+Weighted selection
+------------------
+
+Each wave has a 4-bit credit. Among the ready waves, the arbiter prefers
+those with credit left and takes the first of them in round-robin order,
+starting after the wave it last selected. When no ready wave has credit left,
+it takes the first ready wave in round-robin order and reloads every credit of
+the port with its weight, a weight of 0 counting as 1. A wave's credit is
+charged by one when its bundle moves from R1 to R2. A charge in the same cycle
+as a reload applies after the reload. Credits reset to 0, so the first
+selection after reset reloads them. Reselection during a hold, described
+below, does not move the round-robin position.
+
+The arbiter selects nothing in a cycle in which its port's ``fill_we`` is 1.
+
+Hold rules
+----------
+
+The port holds when S4 refuses its bundle or when S3 cannot allocate literals:
+
+* ``stall_p`` is 1 when R4 is valid and not accepted,
+* ``lit_wait_p`` is 1 when R3 holds a bundle whose literals are not yet
+  allocated and do not fit,
+* R4 loads when ``stall_p`` is 0, and loads a bubble when ``lit_wait_p`` is 1,
+* R2 and R3 load when ``adv_p = !stall_p && !lit_wait_p``.
+
+The macro outputs are not held. When ``adv_p`` is 0 the bundle read in S1 is
+dropped and R1 is reloaded from S0. During a hold S0 selects the wave in R1
+again, at its unchanged PC, unless that wave now has a pending redirect or is
+no longer selectable for a reason other than its own bundle in R1, or the
+port's ``fill_we`` is 1. The arbiter selects no other wave during a hold.
+The macro output is then fresh in the cycle the hold ends. While R2 is held its S2 write-back repeats every cycle, which is safe
+because the write-back only depends on R2.
+
+S2 checks and write-back
+------------------------
+
+S2 decides the bundle's outcome from R2 and the presence copies, in this order
+of priority:
+
+#. line ``L`` absent: drop,
+#. line ``L`` has its error bit: fault, kind 2,
+#. template malformed: fault, kind 1,
+#. the bundle covers ``L+1`` and ``L+1`` is absent: drop and set wait-next,
+#. the bundle covers ``L+1`` and ``L+1`` has its error bit: fault, kind 2,
+#. a branch-class slot is present: advance and park,
+#. otherwise: advance.
+
+=================  =========================================================
+outcome            effect on the wave
+=================  =========================================================
+advance            ``pc := pc + length``
+advance and park   ``pc := pc + length``, state parked
+fault              PC unchanged, state parked, the wave's FAULT bit set
+drop               PC unchanged, wait-next set when ``L+1`` was the absent
+                   line
+=================  =========================================================
+
+A dropped bundle becomes a bubble in R3. A fault replaces the bundle with one
+fault slot. The wait-next flag is cleared whenever the wave's PC changes.
+
+
+Bundle accept
+=============
+
+Each queue reports two registered flags, ``free1`` (at least one free entry)
+and ``free2`` (at least two), counted against its threshold and including the
+entries already accepted into R5. The room of queue ``q`` is 2, 1 or 0 from
+these flags. The demand ``dem_p[q]`` of port ``p`` is the number of R4 slots
+for queue ``q`` (0 to 2), and 0 for every queue when R4 holds no bundle.
+
+With A the priority port and B the other:
+
+* ``fitA``: for every queue, ``dem_A[q] <= room[q]``,
+* ``fitAB``: for every queue, ``dem_A[q] + dem_B[q] <= room[q]``, where a sum
+  above 2 never fits,
+* ``accept_A = valid_A && fitA``,
+* ``accept_B = valid_B && fitAB``.
+
+``dem_A`` counts in ``fitAB`` even when A is refused, so a refused priority
+port reserves its demand and the other port cannot take those entries first.
+Priority resets to port 0. When A is accepted while B is valid and refused,
+B takes priority. Otherwise priority is unchanged, so a refused port keeps it
+until it is accepted.
+
+In a cycle where both ports are accepted, port 0's slots come before port 1's
+in every queue, and within a port the slots go in slot order. Write-port
+register 0 of a queue takes the first slot and register 1 the second, and the
+queue writes them in that order. The slot counters of the control registers
+count the slots that enter R5.
+
+The accept drives the clock-gate enables of R2, R3 and R4 of both ports, the
+drop of the bundle in S1, the S0 reselection and the free-flag update. It
+fans out to a few dozen gate enables rather than to thousands of flop enables,
+and it sits at the die centre between the two decode pipes.
+
+
+Fetch window and fills
+======================
+
+Each wave has a state (idle, run, parked), a PC, a window valid bit, the
+43-bit line address ``top`` of the highest line in the window, present,
+pending and error bits for each of its eight line slots, a 3-bit epoch, the
+wait-next flag and a pending-redirect register (valid, kind, PC).
+
+When valid, the window holds lines ``top-7`` to ``top``, and line ``X`` lives
+in slot ``X[2:0]``, which is fetch-buffer row ``{wave[3:0], X[2:0]}``. A line
+is present when its slot's present bit is set and the line lies in that range.
+Clearing the window clears the valid bit and every slot's present, pending and
+error bits, and advances the epoch by one.
+
+Line requests
+-------------
+
+A running wave with no pending redirect wants a line when:
+
+* its window is invalid: it requests the line of its PC, and ``top`` becomes
+  that line and the window valid,
+* its window is valid and ``top < L + 2``: it requests ``top+1``, and ``top``
+  becomes ``top+1``.
+
+The slot the requested line lands in loses its present and error bits and
+becomes pending. The request carries the line address and the tag
+``{epoch, wave[4:0], slot[2:0]}``. Parked and idle waves and waves with a
+pending redirect make no requests. One request per cycle is chosen across the
+32 waves in round-robin order and loaded into the ``ic_req`` output register
+when that register is empty or its transfer completes in the same cycle.
+
+Prefetch runs two lines ahead of the PC, and lines behind the PC stay until a
+request needs their slot, so a loop of up to six lines runs without fills.
+
+Fill check
+----------
+
+In cycle ``f+1`` the returned line is checked against the wave named by its
+tag. It is written only when all of these hold:
+
+* the wave's window is valid,
+* the slot ``tag.slot`` equals ``addr[2:0]`` and is pending,
+* ``top-7 <= addr <= top``,
+* ``tag.epoch`` equals the wave's epoch.
+
+Any other fill is accepted, dropped and counted in DROPPED. A written fill
+sets the present bit, clears the pending bit and stores the fill's error bit,
+all at the end of ``f+2``, when the four macros write the line.
+
+State updates of one wave that fall on the same edge take effect in this
+order: a redirect apply, then a line request, then a fill's present bit. A
+fill that passed its check but whose slot is cleared or reused at the same
+edge still writes the macros, leaves no present bit and is not counted as
+dropped.
+
+The epoch wraps after eight window clears. A fill outstanding across eight
+clears of its wave, with a line address inside the new window and its slot
+pending, would be written. Its data is then the line at that address.
+
+
+Redirects
+=========
+
+Redirects arrive from the scalar unit on ``redir_``. The intake is the input
+register and a two-entry FIFO. Each cycle the oldest entry moves into its
+wave's pending-redirect register when that register is empty. A second
+redirect for a wave whose register is still full waits at the head of the
+intake, and the entries behind it wait too. ``redir_ready`` is a flop that is
+1 while the intake has room.
+
+A wave with a pending redirect leaves S0 selection and makes no requests at
+once. The redirect is applied at the end of the first cycle in which the wave
+has no bundle in R1 to R4 of its port, so bundles selected before it are
+delivered and none after it come from the old path. Redirects for other waves
+keep flowing meanwhile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - kind
+     - effect when applied, with ``P`` the redirect's PC
+   * - 0 launch
+     - ``pc := P``, window cleared, wait-next cleared, state run
+   * - 1 taken
+     - ``pc := P``, wait-next cleared. The window is kept when ``P``'s line
+       lies in it and cleared otherwise. A running or parked wave runs, an
+       idle wave stays idle.
+   * - 2 not taken
+     - a parked wave runs at its unchanged PC, which is already the
+       fall-through. A running or idle wave is unchanged.
+   * - 3 stop
+     - state idle. PC and window are kept.
+
+Every launch clears the window and advances the epoch, even when ``P`` lies
+in the window, so a relaunch runs the new program and does not fault again on
+a stored fill error. Only a taken branch keeps the window.
+
+
+Literal store
+=============
+
+Each port's store holds 32 literals of 32 bits for each of its 16 waves, with
+an in-use bit each. Literal pointer ``ptr`` (5 bits) names row
+``{wave[3:0], ptr[4:2]}``, lane ``ptr[1:0]``, macro ``ptr[1]`` and half
+``ptr[0]`` (0 for bits 31:0, 1 for bits 63:32).
+
+Allocation
+----------
+
+A bundle with ``n`` literals (1 to 4) takes the lowest row group ``g``
+(``ptr[4:2]``) of its wave that has at least ``n`` free lanes, and its
+literals take the lowest free lanes of ``g`` in slot order. A bundle that fits
+nowhere waits in S3. Allocation happens once per bundle. The allocated flag
+and the pointers are held outside the clock gate of R3, so a bundle held in
+S3 by a refusal never allocates again. The flag clears when the bundle moves
+to R4.
+
+Write
+-----
+
+Because a bundle's literals share one row group, each macro takes at most one
+write per bundle, with the write mask set on the 32-bit halves written. The
+write happens at the end of the cycle after the allocation, well before the
+slot can reach a queue head. A wave issues at most every third cycle, so a
+row of one wave is written at most every third cycle.
+
+Read and release
+----------------
+
+The read port's request register loads at the handshake. The macro is read in
+the next cycle, unless that cycle writes the same row of the same macro, in
+which case the read waits one cycle. The store never forwards written data.
+The response register holds ``{32 copies of lit[31], lit[31:0]}``.
+
+A literal is in use from its allocation until the macro read of a request
+with ``release`` set. It can be allocated again from the cycle after that
+read. A read of a literal that is not in use returns unspecified data.
+
+
+Unit queues
+===========
+
+Each queue holds ``QUEUE_DEPTH`` entries including its head register, which
+is the ``q_NAME_valid`` and ``q_NAME_data`` output register. It takes two
+writes and one pop per cycle, and each entry sits behind its own clock gate.
+A write into an empty queue goes straight into the head register.
+
+The occupancy counts the entries in the queue and the slots accepted into R5
+that have not yet been written. ``free1`` and ``free2`` are registered each
+cycle from the occupancy after that cycle's accepts and pop. ``free1`` is 1
+when the occupancy is at most ``thr-1``, and ``free2`` when it is at most
+``thr-2``, with ``thr`` the queue's threshold (2 to ``QUEUE_DEPTH``).
+
+At the planned depth of 24 and two writes a clock, a queue at its threshold
+rides out 12 cycles of its unit's stall before the accept refuses.
+
+
+Control registers
+=================
+
+The registers are listed with their fields in Ports and Registers, section
+Registers. They are used as follows.
+
+* WEIGHT0 to WEIGHT3 give each wave's 4-bit weight, which the issue arbiter
+  loads into the wave's credit at each reload.
+* THRESH0 to THRESH5 set each queue's threshold. A threshold below
+  ``QUEUE_DEPTH`` leaves entries unused and shortens the time a slot waits in
+  that queue.
+* STATUS shows which queues have no free entry against their threshold, and
+  whether any FAULT bit is set.
+* FAULT holds one sticky bit per wave, set by a fault slot and cleared by
+  writing 1.
+* DROPPED counts fills dropped by the fill check since core reset.
+* Six free-running 32-bit counters count the slots accepted into each queue,
+  and a seventh counts ``core_clk`` cycles. A write to SNAPSHOT copies all
+  seven in one core cycle, so software and the testbench read rates from two
+  snapshots.
+
+The AXI side on ``axi_clk`` passes one access at a time to the core side as a
+level handshake over the synchronous boundary. The registers themselves are in
+the ``core_clk`` domain.
+
+
+Memories
+========
+
+=============  =======================  ========  ==========================
+store          macro                    per port  organization
+=============  =======================  ========  ==========================
+fetch buffer   ``fakeram7_128x64``,     4         row ``{wave, slot}``, macro
+               single port                        ``m`` holds word ``m`` of
+                                                  each line
+literal store  ``fakeregfile_128x64``,  2         row ``{wave, ptr[4:2]}``,
+               two clocks, bit mask               macro ``ptr[1]``, half
+                                                  ``ptr[0]``
+=============  =======================  ========  ==========================
+
+Per port, the fetch buffer holds 16 waves x 8 lines x 256 bits (32 Kbit) and
+the literal store 16 waves x 32 x 32 bits (16 Kbit). Both clocks of the
+literal macros are ``core_clk``.
+
+The fetch-buffer macros are single port. When ``fill_we`` is 1 the four macros
+write the fill's row, the S0 read of that cycle is lost (R1 valid 0) and the
+arbiter selects nothing, so the read is repeated later.
+
+Both macro types ship with typical-only views and no usable behavioural
+model. The project's models behave as follows, and the design relies on no
+more than this:
+
+* ``fakeram7_128x64``: a read edge (``ce_in`` 1, ``we_in`` 0) presents the
+  row on ``rd_out`` after the edge. A write edge stores ``wd_in`` in the row
+  and leaves ``rd_out`` unknown. The design uses ``rd_out`` only in the cycle
+  after a read edge.
+* ``fakeregfile_128x64``: a write edge stores the bits of ``wdata_in`` whose
+  ``wmask_in`` bit is 1. A read edge presents the row on ``rdata_out``. A
+  read of the row that is written at the same edge returns unknown (four
+  states) or fails an assertion. The design never does that.
+
+Timing from the views is an estimate. Each view gives 218 ps from clock to
+output and 50 ps of setup and of hold on every input, and sign-off derates
+instances with only a typical view by 10%, giving 240 ps, 55 ps and 55 ps.
+
+
+Resets
+======
+
+Each reset input is active low and asynchronous at the pin. ``ifu_reset_sync``
+passes it through two plain flops of its domain, with no asynchronous set or
+reset, so assertion and release both reach the logic synchronously and are
+timed like any other path. Its output is the active-high synchronous reset
+``rst`` of that domain. The two synchronizers are the only logic off the scan
+chains. No ASAP7 scan flop has an asynchronous reset, so the logic resets
+synchronously. Datapath registers qualified by a valid bit have no reset.
+``rst`` is ORed into every clock-gate enable, so it reaches gated registers
+and clears a held pipe.
+
+A raw reset must stay low for at least two cycles of its clock. The cycle
+timing at the ports is given in Ports and Registers, section Resets.
+
+Core reset alone
+----------------
+
+* Every wave is idle with its window invalid, epoch 0, wait-next clear, no
+  pending redirect and credit 0. The redirect intake, the request register and
+  the fill stages are empty.
+* R1 to R5 are empty, the queues are empty and the accept priority is port 0.
+* Every literal is free. Literal requests and responses in flight are lost.
+* The control registers return to their reset values, including the
+  counters, snapshots, FAULT and DROPPED.
+* No core port accepts a transfer while ``rst`` is 1, and the AXI port accepts
+  no access.
+* A fill returned after the reset for a request made before it finds no valid
+  window, or no pending slot for its line, and is dropped and counted.
+
+AXI reset alone
+---------------
+
+The AXI slave returns to idle with no response pending and accepts nothing
+until the reset ends. The core domain and its traffic keep running, and the
+configuration keeps its values.
+
+
+Clocks, modes and scan
+======================
+
+======================  =========  =========  ===========  ==========
+clock                   period     setup       hold         source
+                        (func)     uncert.     uncert.
+======================  =========  =========  ===========  ==========
+``core_clk``            0.952 ns   30 ps      8 ps         west pin
+``axi_clk``             1.904 ns   55 ps      8 ps         west pin
+======================  =========  =========  ===========  ==========
+
+``axi_clk`` is divided by two from ``core_clk`` in the core's clock
+controller, edge-aligned, and is timed as a synchronous clock. Its rising
+edges fall on every other ``core_clk`` rising edge. The two trees share no
+cell, so the 5% derates alone part them by about 18 ps at the fast corner,
+against 8 ps of hold uncertainty. After the tree is built, the ``axi_clk``
+root is padded to ``core_clk``'s measured insertion, and hold repair covers
+the rest of the crossing paths.
+
+There are two modes:
+
+* ``func``, with both clocks at their functional periods and ``scan_en`` 0,
+* ``shift``, with both clocks at 10 ns (100 MHz) and ``scan_en`` 1.
+
+Full scan uses SDFH flops on 16 chains, ``scan_in[15:0]`` to
+``scan_out[15:0]``. Chain 15 holds the ``axi_clk`` flops and chains 0 to 14
+the ``core_clk`` flops, balanced. The RTL leaves ``scan_in`` unread and ties
+``scan_out`` to 0, and the chains are stitched by location after the first
+global placement. Every clock gate takes ``scan_en`` on its test enable, so
+all registers shift in ``shift`` mode. The only timing exceptions are on the
+raw reset inputs, which are bounded into the first synchronizer flop with no
+hold check because they are asynchronous.
+
+
+Floorplan
+=========
+
+The outline is a rectangle 1.2 times as wide as tall, sized for a starting
+utilization of 56% (cells, taps and macros over the core). The core is
+185.328 um by 154.44 um (3,432 sites by 572 rows), and the die adds 2.16 um on
+every side.
+
+::
+
+                    north: ic_req_, ic_fill_ (centre)
+   +------------------------------------------------------------+
+   | FB0 (2x2)  |     fetch control, fill and        | FB1 (2x2) |
+   | rotate0    |     request registers              | rotate1   |
+   |------------+                                    +-----------|
+   |LS0| decode0      steer and accept (centre)     decode1  |LS1|
+   |   |   write-port registers and queues, west to east:   |   |
+   |   |   valu0  valu1  sfu     |    tex  salu  exp         |   |
+   +------------------------------------------------------------+
+    south: lit0_ (west), q_* (centre), lit1_ (east)
+    west: s_axi_, clocks, resets, scan, with the CSR beside them
+    east: redir_
+
+The data flows from north to south. Lines enter at the north centre and fan
+out to the fetch buffers in the north-west and north-east corners. Each
+port's bundle flows down its own side through decode, and the two meet at the
+steering accept in the centre. Slots then spread along the south band to the
+queues, whose outputs leave through the south edge below them.
+
+=======  =========================  ==============  =========================
+group    contents                   size (um)       place (lower-left, core)
+=======  =========================  ==============  =========================
+FB0      4 ``fakeram7_128x64``      46.40 x 45.36   (2.16, 106.92)
+FB1      4 ``fakeram7_128x64``      46.40 x 45.36   (136.73, 106.92)
+LS0      2 ``fakeregfile_128x64``   8.36 x 69.36    (2.16, 35.37)
+LS1      2 ``fakeregfile_128x64``   8.36 x 69.36    (174.80, 35.37)
+=======  =========================  ==============  =========================
+
+* Each fetch-buffer group is a 2 by 2 block of macros at the north edge. The
+  pins of both macro types lie on one edge in M4, so the west column is
+  mirrored about the vertical axis and the two columns face each other across
+  a 12.96 um channel that holds the rotate and R2. The two rows stand 2.16 um
+  apart.
+* The literal-store macros stand one above the other at the west and east ends
+  of the middle band, reaching down into the ends of the south band, with
+  their pins facing the decode logic (LS0 mirrored).
+* The queues and their write-port registers fill the south band, about 44 um
+  tall, with each queue above its own output pins.
+* Every macro has a 1.08 um halo and sits on the placement grid. The strips
+  between macros and the core edge are blocked for placement, because rows
+  that short get no tap cells. The macros' clock pins join the register tree
+  after clock tree synthesis.
+* North and south pins use M5, east and west pins M4.
+* Signals route on M1 to M7, and M8 and M9 carry power only. One in three M7
+  tracks over the whole outline is blocked for the top's writeback buses
+  before the power grid is built. No clock rule widens M7 wires.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps
+with the block's supply pins on M9. M6 and M8 both run horizontally, so M8
+straps lie over M6 straps of the same net and join them through single-cut
+V6 and V7 stacks placed on the block's own M7 tracks. Wider M7 pads would
+break the spacing to the reserved tracks.
+
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The macro area is 8 x 16.72 x 21.6 = 2,889 um2 of fetch buffer plus
+4 x 8.36 x 33.6 = 1,124 um2 of literal store, 4,013 um2 in all. The cell area
+is planned at 12,000 um2, taps included (see the flop estimate below). At 56%
+utilization the core needs (12,000 + 4,013) / 0.56 = 28,595 um2, which at
+1.2:1 is 185.2 um by 154.4 um. Rounded to whole sites and rows this gives
+185.328 um by 154.44 um, 28,622 um2 and 55.9% utilization. Every 1,000 um2
+of cell area above the plan raises the utilization by 3.5 points on this
+outline. The first synthesis replaces the estimate, and the outline is
+recomputed at 56% before it is frozen.
+
+Pins
+----
+
+=====  ===================================  ======  =====  ==============
+edge   interfaces                           pins    layer  span at 0.192
+=====  ===================================  ======  =====  ==============
+north  ``ic_req_``, ``ic_fill_``            369     M5     70.8 um
+south  ``q_*`` (396), ``lit0_`` and         552     M5     106.0 um
+       ``lit1_`` (78 each)
+east   ``redir_``                           54      M4     10.4 um
+west   ``s_axi_`` (106), clocks, resets,    143     M4     27.5 um
+       scan (37)
+=====  ===================================  ======  =====  ==============
+
+Pins are placed every fourth track (0.192 um). The north pins fit in the
+88 um between the two fetch-buffer groups, and every other edge has more than
+twice the length it needs.
+
+Timing budget
+-------------
+
+The budgets use the reviewed SDFH figures at SS: clock to output 73 ps and
+setup 24 ps for LVT, 97 ps and 36 ps for RVT. Data paths carry a 5% late
+derate, and the clock paths lose about 15 ps to the 5% derates on the part of
+a roughly 300 ps tree that launch and capture do not share. Macro figures
+include their 10% derate and are estimates. The logic and wire left on a path
+is what remains of the period after uncertainty, setup, the clock derate loss
+and any macro delay, divided by 1.05 for the data derate, less the launching
+flop's clock to output and any hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - path
+     - fixed items
+     - logic and wire
+   * - register to register, LVT
+     - 30 + 24 + 15, clock to output 73
+     - 768 ps
+   * - register to register, RVT
+     - 30 + 36 + 15, clock to output 97
+     - 732 ps
+   * - S0 select to fetch-buffer address, and literal write
+     - 30 + 55 (macro setup) + 15, 73, hold buffers about 100
+     - 638 ps
+   * - S1 read, macro to R2 (also literal read to response)
+     - 30 + 24 + 15, macro 240
+     - 612 ps
+   * - accept to R2 to R4 clock-gate enables
+     - 30 + 50 (ICG setup) + 15, 73, gated branch about 80
+     - 667 ps
+   * - accept to S0 reselection at the macro address
+     - as S0 select
+     - 638 ps
+   * - ``axi_clk`` to ``core_clk`` and back
+     - 55 + 24 + 15, 73, one ``core_clk`` period
+     - 744 ps
+   * - ``axi_clk`` register to register
+     - 55 + 24 + 15, 73, 1.904 ns
+     - 1,651 ps
+
+The S1 read leaves 612 ps, of which 530 ps is given to the rotate and its
+wiring across the channel and the rest to the macro clock pin's skew against
+R2 and the macro output slew. The macros need 55 ps of hold at every corner
+(an estimate), which about four hold buffers on each input give at the fast
+corner and which costs about 100 ps at the slow one. The accept is the
+tightest path in the design. From R4 and the free flags it must settle the fit
+of six queues, the priority, and reach both fetch-buffer groups about 120 um
+away, within 638 ps.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers. An
+input path has the period less the input delay, uncertainty, setup and 15 ps
+of capture-clock derate, divided by 1.05. An output path has the period less
+the output delay, uncertainty and 15 ps of launch-clock derate, divided by
+1.05 and less 73 ps of clock to output.
+
+==================  ==========  ==============  ===============
+interface           delay       input left      output left
+==================  ==========  ==============  ===============
+``ic_``             380 ps      479 ps          429 ps
+``q_*``             475 ps      389 ps          338 ps
+``lit*``            430 ps      431 ps          381 ps
+``redir_``          520 ps      346 ps          296 ps
+``s_axi_``          760 ps      1,000 ps        950 ps
+==================  ==========  ==============  ===============
+
+The redirect inputs therefore go straight into a register, ``redir_ready`` is
+a flop, and a queue's ready input only selects between holding and advancing
+its head register. Each valid and ready output passes one gate with the
+domain's reset after its register, which fits in every output budget.
+
+IR drop
+-------
+
+The block is one level, so it takes the whole limit of 3% on VDD and on VSS.
+Sign-off computes the drop at the typical corner (0.7 V), where 3% is 21 mV.
+The grid is planned for 60 mW, an estimate until the workload's power is
+measured, of which 18 mW is the 12 macros at 1.5 mW each, so each net carries about 86 mA over 28,600 um2 (about 3 uA/um2).
+
+===========================================  ===========
+part of the grid                             allotment
+===========================================  ===========
+M9 pins and M8 straps                        4 mV
+V7 and V6 stacks from M8 to M6               4 mV
+M6 and M5 straps                             5 mV
+M5 to M2 stacks, M2 and M1 rails             5 mV
+margin                                       3 mV
+===========================================  ===========
+
+With one M8 strap over each M6 strap of a net (4.32 um pitch, 35 straps per
+net) and a V6/V7 stack every 1.92 um along it, each net has about 3,300
+stacks of about 16 ohm, so the stacks drop under 1 mV. The rails are fed from
+M5 every 2.16 um and carry a few microamperes between feeds. The expected
+total is well under 0.5% of the supply, and the largest share is near the
+fetch-buffer groups, where 6 mW of macros stand in each corner.
+
+Flop and instance estimate
+--------------------------
+
+At ``QUEUE_DEPTH`` 24:
+
+==========================================================  ========
+register group                                              flops
+==========================================================  ========
+queue entries (6 x 24 x 64) and queue control               9,410
+per-wave fetch state (32 x 119)                             3,810
+pending redirects (32 x 48)                                 1,540
+decode R3, R4, allocation and literal write, both ports     1,570
+literal in-use bits and read ports, both ports              1,260
+write-port registers R5 and priority                        780
+fetch buffer R1 and R2, both ports                          730
+fill input and write stage, request register                650
+control registers, both sides                               840
+redirect intake, arbiter credits and pointers               300
+total                                                       about 20,900
+==========================================================  ========
+
+The per-wave state is the PC (45), state (2), top (43), window valid (1),
+present, pending and error bits (24), epoch (3) and wait-next (1). At
+0.3645 um2 for an SDFHx1, the flops take about 7,600 um2. About 50,000 logic
+cells at some 0.07 um2 and 14,000 hold, port and tree buffers add about
+4,400 um2, which gives the 12,000 um2 of the outline and about 85,000 placed
+instances. The queue entries are half the flops and set the size, so
+``QUEUE_DEPTH`` is the parameter that the first synthesis adjusts.
+
+Vt mix
+------
+
+LVT is used where slack needs it and RVT everywhere else. The queue entries
+and their input selection, the pending redirects, the per-wave state, the
+control registers and the hold buffers need no LVT, and they alone are about
+40% of the instances, against the floor of 30% RVT (clock and hold buffers
+included, tap and filler cells counted apart). No SLVT cell is used anywhere.
