@@ -1,0 +1,173 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# outline from the netlist
+# flops are counted at the size of their scan twin, which replaces them after this step
+set lib_db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$lib_db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$twin ne "NULL"} {
+      set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# an endcap at each end of a row and a tap every other tap distance, with the rows cut twice by macros
+set tap_master [$lib_db findMaster $tap_cell]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set core_height [expr {$core_width / $aspect_ratio}]
+set tap_count [expr {($core_height / $row_height) * (4 + $core_width / (2 * $tap_distance))}]
+set core_area [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $utilization}]
+set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# tracks, with the reserved M7 tracks left out
+source $platform/openRoad/make_tracks.tcl
+set m7 [[ord::get_db_tech] findLayer M7]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
+foreach phase {0 1 2} {
+  if {$phase == $m7_reserved_phase} continue
+  make_tracks M7 -x_offset [expr {$m7_offset + $phase * $m7_pitch}] -x_pitch [expr {3 * $m7_pitch}] \
+    -y_offset $m7_offset -y_pitch $m7_pitch
+}
+
+# reserved M7 tracks blocked over the whole outline
+set die [$block getDieArea]
+set wire_half [expr {[$m7 getWidth] / 2}]
+set reserved_pitch [expr {round(3 * $m7_pitch * $dbu)}]
+set reserved_x [expr {round(($m7_offset + $m7_reserved_phase * $m7_pitch) * $dbu)}]
+set reserved_count 0
+for {set x $reserved_x} {$x <= [$die xMax]} {incr x $reserved_pitch} {
+  odb::dbObstruction_create $block $m7 [expr {$x - $wire_half}] [$die yMin] [expr {$x + $wire_half}] [$die yMax]
+  incr reserved_count
+}
+puts "reserved M7 tracks: $reserved_count"
+
+# fetch buffers, north
+# each port's four macros stand in two columns whose pin edges face a channel for the rotate
+set fetch_macros [macros_of fakeram7_128x64]
+set fetch_width [expr {[[[lindex $fetch_macros 0] getMaster] getWidth] / double($dbu)}]
+set fetch_height [expr {[[[lindex $fetch_macros 0] getMaster] getHeight] / double($dbu)}]
+set rotate_channel 12.96
+set group_width [expr {2 * $fetch_width + $rotate_channel}]
+set fetch_bottom [snap [expr {$core_y1 - 2 * $fetch_height}] $row_height]
+if {$fetch_bottom + 2 * $fetch_height > $core_y1} {
+  set fetch_bottom [expr {$fetch_bottom - $row_height}]
+}
+set group_left [list $core_x0 [snap [expr {$core_x1 - $group_width}] $site_width]]
+if {[lindex $group_left 1] + $group_width > $core_x1} {
+  lset group_left 1 [expr {[lindex $group_left 1] - $site_width}]
+}
+foreach port {0 1} {
+  set left [lindex $group_left $port]
+  set right [snap [expr {$left + $fetch_width + $rotate_channel}] $site_width]
+  foreach row {0 1} {
+    set y [expr {$fetch_bottom + $row * $fetch_height}]
+    set west [lindex $fetch_macros [expr {4 * $port + 2 * $row}]]
+    set east [lindex $fetch_macros [expr {4 * $port + 2 * $row + 1}]]
+    place_macro -macro_name [$west getName] -location [list $left $y] -orientation MY -exact
+    place_macro -macro_name [$east getName] -location [list $right $y] -orientation R0 -exact
+  }
+}
+
+# literal stores at the ends of the middle band, pins towards decode
+set literal_macros [macros_of fakeregfile_128x64]
+set literal_width [expr {[[[lindex $literal_macros 0] getMaster] getWidth] / double($dbu)}]
+set literal_height [expr {[[[lindex $literal_macros 0] getMaster] getHeight] / double($dbu)}]
+# the band between fetch buffers and literal stores takes the redirect pins on the east
+# and the clock, reset and scan pins on the west
+set redirect_ports [get_ports redir_*]
+set middle_gap [expr {[llength $redirect_ports] * $pin_spacing_tracks * 0.048 + 2 * $macro_halo + 1.0}]
+set literal_top [snap [expr {$fetch_bottom - $middle_gap}] $row_height]
+set literal_bottom [snap [expr {$literal_top - 2 * $literal_height}] $row_height]
+if {$literal_bottom + 2 * $literal_height > $literal_top} {
+  set literal_bottom [expr {$literal_bottom - $row_height}]
+}
+set axi_span [expr {[llength [get_ports s_axi_*]] * $pin_spacing_tracks * 0.048 + 2 * $macro_halo}]
+if {$literal_bottom - $core_y0 < $axi_span} {
+  error "the AXI pins need $axi_span um below the literal stores, which leave [expr {$literal_bottom - $core_y0}]"
+}
+set literal_right [snap [expr {$core_x1 - $literal_width}] $site_width]
+if {$literal_right + $literal_width > $core_x1} {
+  set literal_right [expr {$literal_right - $site_width}]
+}
+foreach port {0 1} {
+  foreach row {0 1} {
+    set inst [lindex $literal_macros [expr {2 * $port + $row}]]
+    set y [expr {$literal_bottom + $row * $literal_height}]
+    if {$port == 0} {
+      place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation MY -exact
+    } else {
+      place_macro -macro_name [$inst getName] -location [list $literal_right $y] -orientation R0 -exact
+    }
+  }
+}
+foreach inst [concat $fetch_macros $literal_macros] {
+  $inst setPlacementStatus FIRM
+}
+
+# pins by edge
+proc ports_named {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set north_left [expr {$core_x0 + $group_width + $macro_halo}]
+set north_right [expr {[lindex $group_left 1] - $macro_halo}]
+set_io_pin_constraint -pin_names [ports_named {ic_req_* ic_fill_*}] \
+  -region top:$north_left-$north_right
+set quarter [expr {$die_x1 / 4}]
+set_io_pin_constraint -pin_names [ports_named {lit0_*}] -region bottom:$core_x0-$quarter
+set_io_pin_constraint -pin_names [ports_named {q_*}] \
+  -region bottom:$quarter-[expr {3 * $quarter}]
+set_io_pin_constraint -pin_names [ports_named {lit1_*}] \
+  -region bottom:[expr {3 * $quarter}]-[expr {$die_x1 - $core_margin}]
+set_io_pin_constraint -pin_names [ports_named {redir_*}] \
+  -region right:[expr {$literal_top + $macro_halo}]-[expr {$fetch_bottom - $macro_halo}]
+set_io_pin_constraint -pin_names [ports_named {core_clk axi_clk core_rst_n axi_rst_n scan_*}] \
+  -region left:[expr {$literal_top + $macro_halo}]-[expr {$fetch_bottom - $macro_halo}]
+set_io_pin_constraint -pin_names [ports_named {s_axi_*}] \
+  -region left:$core_y0-[expr {$literal_bottom - $macro_halo}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks

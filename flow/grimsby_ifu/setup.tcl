@@ -1,0 +1,65 @@
+set design grimsby_ifu
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_names {fakeram7_128x64 fakeregfile_128x64}
+
+# slow corner, RVT and LVT only
+set corner SS
+set liberty_files {}
+foreach vt {RVT LVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+  }
+  lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach name $macro_names {
+  lappend liberty_files $platform/lib/NLDM/$name.lib
+}
+
+# cells kept out of every repair
+set dont_use {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_*
+  DFFLQx4_*
+  DFFASRHQNx1_*
+  DHLx*
+  DLLx*
+  SDF*
+  ICG*
+}
+
+set sdc_file constraints/grimsby_ifu_func.sdc
+# shift paths are repaired in the same session as the functional ones
+set scan_en_free 1
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 1.2
+set core_margin 1.08
+set macro_halo 1.08
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_spacing_tracks 4
+
+# one in three M7 tracks belongs to the core's writeback buses
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_reserved_phase 0
+
+# placement
+set place_density 0.62
+
+set num_threads $::env(NUM_THREADS)

@@ -1,0 +1,45 @@
+source $::env(FLOW_HOME)/lib/load.tcl
+load_stage 3_grid
+prepare_timing
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains
+# the stitch script orders each chain by location, so it needs this first placement
+set ::env(SCAN_CHAIN_REPORT) $build/4_place_scan_chains.rpt
+source $::env(FLOW_HOME)/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# reports
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+  > $reports/4_place_setup.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/4_place_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+report_wns
+report_tns
+report_design_area
+
+# threshold mix, taps left out
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set logic [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+puts [format "threshold mix: RVT %d (%.1f%%), LVT %d, SLVT %d" [dict get $counts R] \
+  [expr {100.0 * [dict get $counts R] / $logic}] [dict get $counts L] [dict get $counts SL]]
+
+save_stage 4_place
