@@ -1,8 +1,8 @@
 // a row is read on the rising edge of rclk and written bit by bit under
 // wmask_in on the rising edge of wclk, and rdata_out holds between reads.
 // with both clocks on one net, a read of the row written at the same edge
-// returns x and fails the assertion, because the macro views define no
-// result for it
+// returns x, because the macro views define no result for it. there is no
+// assertion, since random start states before reset would trip it
 module fakeregfile_128x64 (
   output reg  [63:0] rdata_out,
   input  wire [6:0]  raddr_in,
@@ -25,7 +25,6 @@ module fakeregfile_128x64 (
 
   always @(posedge rclk) begin
     if (ren_in) begin
-      assert (!(wen_in && waddr_in == raddr_in));
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= {64{1'bx}};
       end else begin

@@ -215,7 +215,6 @@ module grimsby_ifu #(
     .wb_kind_1      (wb_kind_1),
     .wb_pc_1        (wb_pc_1),
     .wb_wait_next_1 (wb_wait_next_1),
-    .fault_set      (fault_set),
     .fill_dropped   (fill_dropped)
   );
 
@@ -358,11 +357,15 @@ module grimsby_ifu #(
   wire [11:0]  s_first_slot_1;
   wire [11:0]  s_second_slot_1;
 
-  // fetch control raises the sticky fault bits from the write-back, so these copies stay open
+  // each decode reports a faulting bundle once, as it leaves S2
   wire         decode_fault_0;
   wire [4:0]   decode_fault_wave_0;
   wire         decode_fault_1;
   wire [4:0]   decode_fault_wave_1;
+  wire [31:0]  fault_set_0 = {31'd0, decode_fault_0} << decode_fault_wave_0;
+  wire [31:0]  fault_set_1 = {31'd0, decode_fault_1} << decode_fault_wave_1;
+
+  assign fault_set = fault_set_0 | fault_set_1;
 
   ifu_decode #(
     .PORT (0)
@@ -502,8 +505,6 @@ module grimsby_ifu #(
   wire [5:0]   free1;
   wire [5:0]   free2;
   wire [5:0]   at_thresh;
-  wire         accept_0;
-  wire         accept_1;
   wire [11:0]  queue_wr_valid;
   wire [767:0] queue_wr_data;
   wire [11:0]  acc_count;
@@ -523,8 +524,6 @@ module grimsby_ifu #(
     .s1_second_slot (s_second_slot_1),
     .free1          (free1),
     .free2          (free2),
-    .accept0        (accept_0),
-    .accept1        (accept_1),
     .stall0         (stall_0),
     .stall1         (stall_1),
     .wr_valid       (queue_wr_valid),

@@ -68,7 +68,6 @@ module ifu_fetch_ctrl (
   input [44:0] wb_pc_1,
   input wb_wait_next_1,
 
-  output [31:0] fault_set,
   output reg fill_dropped
 );
 
@@ -380,7 +379,6 @@ module ifu_fetch_ctrl (
       reg prs_l1_q;
       reg err_l_q;
       reg err_l1_q;
-      reg fault_q;
 
       // port side
       wire [3:0] local_wave = WAVE[3:0];
@@ -496,7 +494,6 @@ module ifu_fetch_ctrl (
           prs_l1_q <= 1'b0;
           err_l_q <= 1'b0;
           err_l1_q <= 1'b0;
-          fault_q <= 1'b0;
         end else begin
           state <= state_next;
           window_valid <= window_next;
@@ -515,7 +512,6 @@ module ifu_fetch_ctrl (
           prs_l1_q <= prs_l1_next;
           err_l_q <= copy_next[2];
           err_l1_q <= copy_next[3];
-          fault_q <= wb_hit & (wb_kind == WB_FAULT);
         end
       end
 
@@ -551,7 +547,6 @@ module ifu_fetch_ctrl (
       assign prs_l1_all[w] = prs_l1_q;
       assign err_l_all[w] = err_l_q;
       assign err_l1_all[w] = err_l1_q;
-      assign fault_set[w] = fault_q;
     end
   endgenerate
 

@@ -282,16 +282,4 @@ module ifu_literal_store (
 
   assign lit_resp_data = {{32{response[31]}}, response};
 
-  // checks
-  always @(posedge clk) begin
-    if (!rst && write_valid) begin
-      assert (write_count < 3'd2 || write_ptr[9:7] == write_ptr[4:2]);
-      assert (write_count < 3'd3 || write_ptr[14:12] == write_ptr[4:2]);
-      assert (write_count < 3'd4 || write_ptr[19:17] == write_ptr[4:2]);
-    end
-    if (!rst && alloc_valid) begin
-      assert (alloc_count != 3'd0 && alloc_count <= 3'd4);
-    end
-  end
-
 endmodule

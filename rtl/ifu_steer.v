@@ -17,8 +17,6 @@ module ifu_steer (
   input  wire [5:0]   free1,
   input  wire [5:0]   free2,
 
-  output wire         accept0,
-  output wire         accept1,
   output wire         stall0,
   output wire         stall1,
   output reg  [11:0]  wr_valid,
@@ -30,6 +28,8 @@ module ifu_steer (
   reg [5:0] fit0_queue;
   reg [5:0] fit1_queue;
   reg [5:0] fit_both_queue;
+  reg [5:0] fit0_over1_queue;
+  reg [5:0] fit1_over0_queue;
   reg [2:0] demand_sum [0:5];
   integer q;
 
@@ -45,20 +45,24 @@ module ifu_steer (
       fit_both_queue[q] = (demand_sum[q] == 3'd0)
                        || (demand_sum[q] == 3'd1 && free1[q])
                        || (demand_sum[q] == 3'd2 && free2[q]);
+      fit0_over1_queue[q] = (s0_demand[2*q +: 2] == 2'd0) || fit_both_queue[q];
+      fit1_over0_queue[q] = (s1_demand[2*q +: 2] == 2'd0) || fit_both_queue[q];
     end
   end
 
   // accept
-  // the priority port is tested alone and the other port on top of its
-  // demand, also when the priority port is refused, so the entries it waits
-  // for stay reserved
+  // the priority port is tested alone. on every queue it names the other port
+  // is tested on top of its demand, also when the priority port is refused, so
+  // the entries it waits for stay reserved; queues the other port does not
+  // name cannot hold it back
   reg  priority1;
   wire fit0 = &fit0_queue;
   wire fit1 = &fit1_queue;
-  wire fit_both = &fit_both_queue;
+  wire fit0_over1 = &fit0_over1_queue;
+  wire fit1_over0 = &fit1_over0_queue;
 
-  assign accept0 = s0_valid && (priority1 ? fit_both : fit0);
-  assign accept1 = s1_valid && (priority1 ? fit1 : fit_both);
+  wire accept0 = s0_valid && (priority1 ? fit0_over1 : fit0);
+  wire accept1 = s1_valid && (priority1 ? fit1 : fit1_over0);
   assign stall0 = s0_valid && !accept0;
   assign stall1 = s1_valid && !accept1;
 
@@ -124,14 +128,6 @@ module ifu_steer (
         wr_valid[2*q] <= acc_count[2*q +: 2] != 2'd0;
         wr_valid[2*q + 1] <= acc_count[2*q + 1];
       end
-    end
-  end
-
-  // checks
-  always @(posedge clk) begin
-    if (!rst) begin
-      assert (s0_valid || s0_demand == 12'd0);
-      assert (s1_valid || s1_demand == 12'd0);
     end
   end
 

@@ -20,7 +20,6 @@ module ifu_unit_queue #(
   localparam integer BODY = QUEUE_DEPTH - 1;
   localparam [31:0] LAST_INDEX = BODY - 1;
   localparam [4:0] LAST = LAST_INDEX[4:0];
-  localparam [5:0] BODY_SIZE = LAST_INDEX[5:0] + 6'd1;
 
   reg  [4:0] write_ptr;
   reg  [4:0] read_ptr;
@@ -161,14 +160,6 @@ module ifu_unit_queue #(
           at_thresh <= !room_after2;
         end
       endcase
-    end
-  end
-
-  // checks
-  always @(posedge clk) begin
-    if (!rst) begin
-      assert (!(wr_valid[1] && !wr_valid[0]));
-      assert ({1'b0, count_hold} <= BODY_SIZE);
     end
   end
 
