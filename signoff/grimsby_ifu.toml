@@ -1,0 +1,75 @@
+include = "signoff/grimsby_ifu.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/grimsby_ifu/1_synth.v"
+def = "build/grimsby_ifu/6_final.def"
+gds = "build/grimsby_ifu/6_final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grimsby_ifu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grimsby_ifu_shift.sdc"]
+
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+reason = "the raw resets are asynchronous pins; each passes two plain flops of its domain before any other use"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in layout; the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "test=workload"
+
+# scan ports in functional mode, held off by scan_en but still timed at half a period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# clocks and resets take the same driver as the other inputs
+[[timing.port]]
+name = "*_clk"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# shift mode keeps the functional budgets on every port, at least the tightest one
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
