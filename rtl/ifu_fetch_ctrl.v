@@ -425,8 +425,11 @@ module ifu_fetch_ctrl (
       wire window_update = window_valid | request_now;
       wire [3:0] distance_update = (request_now & ~window_valid) ? 4'd0 : distance + {3'd0, request_now};
       wire [3:0] distance_next = keep_window ? {1'b0, redirect_distance} : distance_update - {3'd0, line_step};
-      wire [7:0] present_update = (present & ~request_hit) | fill_hit;
-      wire [7:0] error_update = (error & ~request_hit & ~fill_hit) | (fill_hit & {8{fill_error}});
+      // a request that takes a slot at the edge its old fill is written wins, so the
+      // stale line never shows as present
+      wire [7:0] fill_kept = fill_hit & ~request_hit;
+      wire [7:0] present_update = (present & ~request_hit) | fill_kept;
+      wire [7:0] error_update = (error & ~request_hit & ~fill_hit) | (fill_kept & {8{fill_error}});
       wire [7:0] present_next = clear ? 8'd0 : present_update;
       wire [7:0] pending_next = clear ? 8'd0 : ((pending & ~fill_hit) | request_hit);
       wire [7:0] error_next = clear ? 8'd0 : error_update;
