@@ -2,3 +2,23 @@ SYNTH = TMPDIR=/tmp gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -no_splash -exit -threads $(NUM_THREADS)
 PNR_SCRIPT = $(PNR)
+
+SIM = poppy sim
+LINT = verilator --lint-only -Wall
+STDCELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: tools-present lint sim
+
+tools-present:
+	command -v gatesyn laypnr poppy eqcheck
+
+lint:
+	$(LINT) --top-module $(DESIGN) $(RTL_FILES) models/*.v $(STDCELL_MODELS)
+
+TEST ?= workload
+SEED ?= 1
+
+sim:
+	$(SIM) $(STDCELL_MODELS) models/*.v $(RTL_FILES) tb/ifu_ref_model.sv tb/grimsby_ifu_tb.sv \
+	  --top grimsby_ifu_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952
