@@ -39,3 +39,37 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_grid.odb flow/lib/place.tcl flow/scan_s
 	$(PNR) -log $(BUILD_DIR)/4_place.log flow/lib/place.tcl
 
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
+
+include tools/layout.mk
+KLAYOUT = klayout
+OPENROAD = openroad
+FLOW_CORNERS = slow fast
+GDS_ALLOW_EMPTY = fake.*
+LATE_LIB = $(FLOW_LIB) flow/lib/report.tcl
+
+export CTS_ARGS GDS_ALLOW_EMPTY
+
+.PHONY: cts route final gds picture
+
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+picture: $(BUILD_DIR)/$(DESIGN).png
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(FLOW_DIR)/clock.tcl $(LATE_LIB) $(SDC_FILES)
+	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/5_cts.log flow/lib/cts.tcl
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl $(LATE_LIB) $(SDC_FILES)
+	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/6_route.log flow/lib/route.tcl
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb flow/lib/finish.tcl $(LATE_LIB) $(SDC_FILES)
+	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/6_final.log flow/lib/finish.tcl
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/lib/merge_gds.py
+	$(KLAYOUT) -zz -rd layout_def=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r flow/lib/merge_gds.py > $(BUILD_DIR)/6_final_gds.log 2>&1
+
+$(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/6_final.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads 4 -exit flow/lib/picture.tcl \
+	  > $(BUILD_DIR)/picture.log 2>&1

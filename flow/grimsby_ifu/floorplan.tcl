@@ -88,10 +88,14 @@ set fetch_width [expr {[[[lindex $fetch_macros 0] getMaster] getWidth] / double(
 set fetch_height [expr {[[[lindex $fetch_macros 0] getMaster] getHeight] / double($dbu)}]
 set rotate_channel 12.96
 set group_width [expr {2 * $fetch_width + $rotate_channel}]
-set fetch_bottom [snap [expr {$core_y1 - 2 * $fetch_height}] $row_height]
-if {$fetch_bottom + 2 * $fetch_height > $core_y1} {
-  set fetch_bottom [expr {$fetch_bottom - $row_height}]
-}
+# macro pins stand on M4 tracks only where a macro's y is a multiple of 2.16 um, the least
+# common multiple of the row height and the M4 pitch, as both macros have their pins 12 nm
+# off the pitch, like the tracks
+set macro_step [expr {round(2.16 * $dbu)}]
+# the two rows of a group stand one step apart, since a pin at the top of the lower macro
+# leaves no spacing to the upper one's obstruction
+set fetch_row_pitch [expr {$fetch_height + $macro_step / double($dbu)}]
+set fetch_bottom [expr {int(($core_y1 - $fetch_height - $fetch_row_pitch) * $dbu) / $macro_step * $macro_step / double($dbu)}]
 set group_left [list $core_x0 [snap [expr {$core_x1 - $group_width}] $site_width]]
 if {[lindex $group_left 1] + $group_width > $core_x1} {
   lset group_left 1 [expr {[lindex $group_left 1] - $site_width}]
@@ -100,7 +104,7 @@ foreach port {0 1} {
   set left [lindex $group_left $port]
   set right [snap [expr {$left + $fetch_width + $rotate_channel}] $site_width]
   foreach row {0 1} {
-    set y [expr {$fetch_bottom + $row * $fetch_height}]
+    set y [expr {$fetch_bottom + $row * $fetch_row_pitch}]
     set west [lindex $fetch_macros [expr {4 * $port + 2 * $row}]]
     set east [lindex $fetch_macros [expr {4 * $port + 2 * $row + 1}]]
     place_macro -macro_name [$west getName] -location [list $left $y] -orientation MY -exact
@@ -117,16 +121,19 @@ set literal_height [expr {[[[lindex $literal_macros 0] getMaster] getHeight] / d
 set redirect_ports [get_ports redir_*]
 set middle_gap [expr {[llength $redirect_ports] * $pin_spacing_tracks * 0.048 + 2 * $macro_halo + 1.0}]
 set literal_top [snap [expr {$fetch_bottom - $middle_gap}] $row_height]
-set literal_bottom [snap [expr {$literal_top - 2 * $literal_height}] $row_height]
-if {$literal_bottom + 2 * $literal_height > $literal_top} {
-  set literal_bottom [expr {$literal_bottom - $row_height}]
-}
+set literal_bottom [expr {int(($literal_top - 2 * $literal_height) * $dbu) / $macro_step * $macro_step / double($dbu)}]
 set axi_span [expr {[llength [get_ports s_axi_*]] * $pin_spacing_tracks * 0.048 + 2 * $macro_halo}]
 if {$literal_bottom - $core_y0 < $axi_span} {
   error "the AXI pins need $axi_span um below the literal stores, which leave [expr {$literal_bottom - $core_y0}]"
 }
 set literal_right [snap [expr {$core_x1 - $literal_width}] $site_width]
 if {$literal_right + $literal_width > $core_x1} {
+  set literal_right [expr {$literal_right - $site_width}]
+}
+# the east stores have their pins on their west edge, and the router pads the via that it
+# lands on such a pin eastwards into the macro's supply pins, unless an M5 track runs along
+# the pin's west edge
+while {round($literal_right * $dbu) % round(0.048 * $dbu) != round(0.012 * $dbu)} {
   set literal_right [expr {$literal_right - $site_width}]
 }
 foreach port {0 1} {

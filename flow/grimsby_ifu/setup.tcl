@@ -21,6 +21,19 @@ foreach name $macro_names {
   lappend liberty_files $platform/lib/NLDM/$name.lib
 }
 
+# fast corner, read beside the slow one from the clock tree on
+# SIMPLE RVT has a second, later FF release, and the one of the slow corner's date is taken
+set fast_liberty_files {}
+foreach vt {RVT LVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_liberty_files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]] 0]
+  }
+  lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach name $macro_names {
+  lappend fast_liberty_files $platform/lib/NLDM/$name.lib
+}
+
 # cells kept out of every repair
 set dont_use {
   *x1p*_ASAP7*
@@ -63,3 +76,19 @@ set m7_reserved_phase 0
 set place_density 0.62
 
 set num_threads $::env(NUM_THREADS)
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_memory_buffer BUFx12f_ASAP7_75t_L
+set memory_buffer_gap 2.0
+set clock_wire_layer M5
+set setup_margin 0
+set hold_margin 10
+set scan_enable_port scan_en
+
+# routing
+set route_adjustment 0.25
+set route_threads 8
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

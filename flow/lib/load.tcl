@@ -7,14 +7,28 @@ foreach lef $cell_lefs {
 foreach name $macro_names {
   read_lef $platform/lef/$name.lef
 }
-foreach file $liberty_files {
-  read_liberty $file
+# the clock tree and later stages time the slow and fast corners together
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach file $liberty_files {
+    read_liberty -corner slow $file
+  }
+  foreach file $fast_liberty_files {
+    read_liberty -corner fast $file
+  }
+} else {
+  foreach file $liberty_files {
+    read_liberty $file
+  }
 }
 
 proc load_stage {name} {
   global build sdc_file signal_layers clock_layers
   read_db $build/$name.odb
   read_sdc $sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

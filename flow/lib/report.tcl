@@ -1,0 +1,178 @@
+set reports $build/reports
+file mkdir $reports
+
+# worst slack, and total negative slack with its endpoint count, of one corner and side
+proc corner_slack {corner delay} {
+  with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner \
+    -format end -group_path_count 1 -endpoint_path_count 1 -no_line_splits]
+  set worst inf
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner \
+    -format end -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -no_line_splits]
+  set total 0.0
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  list $worst $total $count
+}
+
+# instances by kind
+# clock buffers are the buffers and inverters reached from a clock port through buffers,
+# inverters and clock gates
+proc instance_kinds {} {
+  set block [ord::get_db_block]
+  set clock_cells {}
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|ICG)} $name] || [dict exists $clock_cells [$inst getName]]} continue
+      dict set clock_cells [$inst getName] [string match ICG* $name]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  set kinds [dict create logic 0 clock_buffers 0 clock_gates 0 hold_buffers 0 taps 0 fill 0 macros 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock]} {
+      dict incr kinds macros
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      dict incr kinds taps
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      dict incr kinds fill
+    } elseif {[dict exists $clock_cells $name]} {
+      dict incr kinds [expr {[dict get $clock_cells $name] ? "clock_gates" : "clock_buffers"}]
+    } elseif {[string match hold* $name]} {
+      dict incr kinds hold_buffers
+    } else {
+      dict incr kinds logic
+    }
+  }
+  return $kinds
+}
+
+# buffers, depth and largest fanout of the tree behind an input port
+proc port_tree {port} {
+  set pending [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
+  set buffers 0
+  set sinks 0
+  set depth 0
+  set fanout 0
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net level
+    set depth [expr {max($depth, $level)}]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [list [$out getNet] [expr {$level + 1}]]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    set fanout [expr {max($fanout, $loads)}]
+  }
+  format "%d sinks, %d buffers and inverters, %d levels, largest fanout %d" $sinks $buffers $depth $fanout
+}
+
+# threshold mix of every cell but taps, fill and macros
+proc threshold_mix {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set all [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+  format "RVT %d (%.1f%%), LVT %d, SLVT %d" [dict get $counts R] \
+    [expr {100.0 * [dict get $counts R] / $all}] [dict get $counts L] [dict get $counts SL]
+}
+
+proc report_stage {stage} {
+  global reports scan_enable_port
+  set summary {}
+  lassign [corner_slack slow max] worst total count
+  lappend summary [format "setup at slow: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
+  lassign [corner_slack fast min] worst total count
+  lappend summary [format "hold at fast: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
+  lassign [corner_slack slow min] worst total count
+  lappend summary [format "hold at slow: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
+  lassign [corner_slack fast max] worst total count
+  lappend summary [format "setup at fast: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
+  foreach corner {slow fast} {
+    foreach clock {core_clk axi_clk} {
+      lappend summary [format "%s mean insertion at %s: %.1f ps" $clock $corner \
+        [mean_clock_arrival $clock $corner]]
+    }
+  }
+  dict for {kind count} [instance_kinds] {
+    lappend summary "instances, $kind: $count"
+  }
+  lappend summary "threshold mix: [threshold_mix]"
+  lappend summary "$scan_enable_port tree: [port_tree $scan_enable_port]"
+  set file [open $reports/${stage}_summary.rpt w]
+  puts $file [join $summary \n]
+  close $file
+  puts [join $summary \n]
+
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout capacitance slew} > $reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout capacitance slew} > $reports/${stage}_hold_$corner.rpt
+    report_clock_skew -scenes $corner > $reports/${stage}_skew_$corner.rpt
+    report_clock_skew -hold -scenes $corner >> $reports/${stage}_skew_$corner.rpt
+    report_clock_latency -scenes $corner > $reports/${stage}_latency_$corner.rpt
+  }
+  set file [open $reports/${stage}_memory_clocks.rpt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[sta::is_clock $pin]} {
+        foreach corner {slow fast} {
+          with_output_to_variable text [list report_arrival -scene $corner $pin]
+          puts $file "[get_full_name $pin] $corner $text"
+        }
+      }
+    }
+  }
+  close $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  report_design_area
+}
