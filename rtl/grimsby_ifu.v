@@ -357,7 +357,7 @@ module grimsby_ifu #(
   wire [11:0]  s_first_slot_1;
   wire [11:0]  s_second_slot_1;
 
-  // each decode reports a faulting bundle once, as it leaves S2
+  // each decode reports a faulting bundle once, in its first cycle in S2
   wire         decode_fault_0;
   wire [4:0]   decode_fault_wave_0;
   wire         decode_fault_1;

@@ -245,23 +245,6 @@ module ifu_fetch_ctrl (
   wire check_written = fill_write & (fill_wave == check_wave) & (fill_slot == check_slot);
   wire check_pending = check_pending_row[check_slot] & ~check_written;
   wire check_epoch_match = epoch_all[3*check_wave +: 3] == check_epoch;
-  wire check_ok = window_all[check_wave] & check_pending & check_in_window & check_epoch_match
-                  & (check_slot == fill_in_addr[2:0]) & ~clearing[check_wave];
-
-  always @(posedge clk) begin
-    if (rst) begin
-      fill_write <= 1'b0;
-      fill_we_0 <= 1'b0;
-      fill_we_1 <= 1'b0;
-      fill_dropped <= 1'b0;
-    end else begin
-      fill_write <= fill_in_valid & check_ok;
-      fill_we_0 <= fill_in_valid & check_ok & ~check_wave[4];
-      fill_we_1 <= fill_in_valid & check_ok & check_wave[4];
-      fill_dropped <= fill_in_valid & ~check_ok;
-    end
-  end
-
   always @(posedge clk) begin
     if (fill_in_valid) begin
       fill_wave <= check_wave;
@@ -309,6 +292,26 @@ module ifu_fetch_ctrl (
 
   wire [42:0] request_line = granted_window ? granted_top + 43'd1 : granted_line;
   wire [10:0] request_tag = {granted_epoch, granted_wave, request_line[2:0]};
+
+  // fill check, finished once this cycle's request is known
+  // a request issued now for the same slot gives the slot to another line at this edge
+  wire check_taken = issue & (granted_wave == check_wave) & (request_line[2:0] == check_slot);
+  wire check_ok = window_all[check_wave] & check_pending & check_in_window & check_epoch_match
+                  & (check_slot == fill_in_addr[2:0]) & ~clearing[check_wave] & ~check_taken;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fill_write <= 1'b0;
+      fill_we_0 <= 1'b0;
+      fill_we_1 <= 1'b0;
+      fill_dropped <= 1'b0;
+    end else begin
+      fill_write <= fill_in_valid & check_ok;
+      fill_we_0 <= fill_in_valid & check_ok & ~check_wave[4];
+      fill_we_1 <= fill_in_valid & check_ok & check_wave[4];
+      fill_dropped <= fill_in_valid & ~check_ok;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -421,8 +424,8 @@ module ifu_fetch_ctrl (
 
       // next state
       wire [44:0] pc_next = jump ? redirect_pc : (wb_move ? wb_pc : pc);
-      wire window_next = ~clear & window_update;
       wire window_update = window_valid | request_now;
+      wire window_next = ~clear & window_update;
       wire [3:0] distance_update = (request_now & ~window_valid) ? 4'd0 : distance + {3'd0, request_now};
       wire [3:0] distance_next = keep_window ? {1'b0, redirect_distance} : distance_update - {3'd0, line_step};
       // a request that takes a slot at the edge its old fill is written wins, so the
