@@ -7,10 +7,14 @@ and who had only the requirements and the plan. Each finding below was shown
 with a failing case, and the plan was changed for every one of them. No target
 was relaxed. R1 to R10 come from the first review. R11 to R14 come from a
 second review of the changed plan, and their fixes are part of the
-specification.
+specification. R15 to R21 are faults found later, by the model checking, the
+trial placement and the testbench, and their fixes are in the specification
+and the RTL.
 
-Bench runs are named by their plusargs. Sign-off checks are named by the
-group that reports them.
+Bench runs are named as in Verification, section Runs. Sign-off checks are
+named by the group that reports them. The model runs are those of Model
+checking of the fetch control, where each rule is turned off once to show
+its counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +35,8 @@ group that reports them.
        dropped and its wave is selected again at its unchanged PC, so the
        macro output is fresh when the hold ends. Fills may write during a
        hold.
-     - ``+test=stalls``: queue stalls of 1 to 20 cycles on both ports, every
-       slot compared with the reference model
+     - ``stalls``: queue stalls of 1 to 20 cycles on every queue, every slot
+       compared with the reference model
    * - R2
      - Port 0 offered bundles with two valu0 slots while port 1 offered a
        one-slot valu0 bundle every clock. With "last refused goes first",
@@ -42,8 +46,8 @@ group that reports them.
      - A refused port keeps priority and its demand is reserved on the
        queues it names until it is accepted. The other port is accepted only
        if both demands fit.
-     - ``+test=accept_mix``: that mix, with a bound asserted on each port's
-       wait
+     - ``arbitration``: that mix every clock, neither port waiting more than
+       64 cycles for valu0
    * - R3
      - S0 does not know the bundle length. A loop of eight lines with its
        branch bundle at word 2 of the last line either evicted the loop's
@@ -53,9 +57,9 @@ group that reports them.
        bundle whose words fall in an absent line, keeps the PC and lets the
        line be fetched. Prefetch runs two lines ahead, loops of up to six
        lines stay resident, and parked waves make no requests.
-     - ``+test=straddle``: straddling bundles at each word offset and at the
-       window's end. ``+test=workload``: resident loops with no fill after
-       warm-up
+     - ``fills``: straddling bundles at each word offset and a next line up
+       to 7 cycles late. ``workload``: no line request in the steady window.
+       ``full``: two six-line loops with no fill after the first pass
    * - R4
      - The operand collector read a literal row while S3 wrote the other half
        of the same row, which the macro views leave undefined. An entry freed
@@ -65,8 +69,8 @@ group that reports them.
      - The macro model states what a same-row read returns. An entry is freed
        only at the read edge of a release request. The first fix forwarded
        written data and was replaced by R13.
-     - ``+test=literals``: each literal read in the first cycle it can be
-       read, and a released entry's successor read
+     - ``literals``: each literal read in the first cycle its slot is seen,
+       with entries reused at once
    * - R5
      - A stop for a running wave waited until its bundles left S4, which a
        stalled queue could delay without bound, and the single
@@ -76,8 +80,8 @@ group that reports them.
      - Each wave has a pending-redirect register. ``redir_ready`` is a flop,
        the wave leaves selection at once, and the redirect applies when none
        of its bundles remain in S1 to S4.
-     - ``+test=redirects``: redirects to running, parked and idle waves under
-       queue stalls, with other waves' redirects in flight
+     - ``redirects``: stops, launches and taken redirects to running, parked
+       and idle waves behind a full export queue, each taken within 8 cycles
    * - R6
      - A bundle held in S3 by a refusal allocated literal space again each
        cycle. After eight refused cycles its wave had no free row group and
@@ -85,8 +89,8 @@ group that reports them.
      - high
      - Allocation happens once per bundle. The allocated flag and pointers
        are held outside the clock gate of S3.
-     - ``+test=stalls``: long stalls on literal-heavy bundles, in-use counts
-       checked to return to zero
+     - ``full``: long stalls on literal-heavy bundles, then all 32 literals
+       of one wave allocated in order
    * - R7
      - Wave 3 was launched at 0x1000, the cache missed and the core was reset.
        Relaunched at 0x5000 with the same tag, the wave took the old fill as
@@ -95,8 +99,9 @@ group that reports them.
      - A fill carries its line address and is written only into a slot
        pending for exactly that line. Any other fill is accepted, dropped and
        counted.
-     - ``+test=resets``: core reset with fills outstanding, old fills
-       returned after the relaunch, DROPPED checked
+     - ``core_reset``: three fills held across a core reset and a relaunch,
+       then returned and counted in DROPPED. ``fills``: stale fills of an
+       older epoch
    * - R8
      - A template with three valu0 slots could never be accepted, so the port
        hung. A synchronous reset could not clear the held S3 counts because
@@ -106,8 +111,8 @@ group that reports them.
        bundle becomes one fault slot to salu, parks its wave and sets its
        FAULT bit. The synchronized reset is ORed into every clock-gate
        enable.
-     - ``+test=faults``: each malformed template and an erroneous fill.
-       ``+test=resets``: reset in the middle of a held pipe
+     - ``faults``: each malformed template and fill errors on both ports.
+       ``core_reset``: reset with every queue stalled and the pipes held
    * - R9
      - M6 and M8 both run horizontally, so M8 reaches the lower straps only
        through M7. With one M7 track in three reserved for the top, no stock
@@ -116,8 +121,8 @@ group that reports them.
      - The reserved tracks are blocked before the grid is built, and M8 joins
        M6 through single-cut via stacks on the block's own M7 tracks. No
        clock rule widens M7.
-     - grid and ir in sign-off. The project's layer check on the reserved
-       tracks
+     - grid and ir in sign-off. The project's floorplan check, which counts
+       1,001 of 3,001 M7 tracks blocked at the trial placement
    * - R10
      - The two clock trees share no cell, so the derates alone part them by
        about 18 ps at the fast corner, and the small ``axi_clk`` tree is
@@ -135,8 +140,8 @@ group that reports them.
      - high
      - The present and error bits of both lines are sampled with the macro
        read and carried in R1 and R2. S2 uses only these copies.
-     - ``+test=fills``: next-line fills timed to land in each cycle between
-       the read and the check
+     - ``fills``: a next line 0 to 7 cycles late, with and without the port
+       held, and fresh code each time
    * - R12
      - A launch at an address still in the wave's window ran the old program
        from the buffer, and a line stored with a fill error faulted again on
@@ -145,16 +150,16 @@ group that reports them.
      - Every launch clears the window and advances the wave's epoch. Fills
        must match both line address and epoch. Only a taken branch keeps the
        window.
-     - ``+test=redirects``: relaunch inside the window after the line's
-       contents change and after a fill error
+     - ``redirects``: relaunch inside the window after the program changed,
+       and after a fill error
    * - R13
      - On a row match the forwarding path returned the written half and stale
        data for the half the write did not touch.
      - high
      - Nothing is forwarded. A read of a row written at the same edge waits
        one cycle.
-     - ``+test=literals``: reads of both halves of a row in the cycle it is
-       written
+     - ``literals``: pointer 0 read every cycle while later bundles write
+       pointers 1 to 3 of the same row
    * - R14
      - The raw reset's asynchronous assertion reached flops and clock-gate
        enables at different edges, which could corrupt an access crossing
@@ -162,7 +167,72 @@ group that reports them.
      - medium
      - The synchronizer passes the raw reset through two plain flops, so
        assertion and release are both synchronous and timed.
-     - ``+test=resets``: each reset alone in mid-traffic and during an AXI
-       access, and an access in the first cycle after each reset. The
-       four-state simulation after reset. Setup and hold on the reset
-       network in sign-off
+     - ``core_reset`` and ``axi_reset``: each reset alone in mid-traffic and
+       during an AXI access, and an access in the first cycle after it. The
+       four-state simulation after reset. Setup and hold on the reset network
+       in sign-off
+   * - R15
+     - Model checking: a window clear reset only the valid bit. After taken
+       redirects out of the window and back, slot 0 still looked present and
+       line 0x400's words were delivered as the bundle at 0x2020.
+     - high
+     - A clear resets the present, pending and error bits of all eight
+       slots.
+     - Protocol model (``CLEAR_SLOTS``). ``redirects`` and ``stalls`` clear
+       windows at random, without the directed case
+   * - R16
+     - Model checking: a taken branch to line 0x3FF, inside ``top-7`` to
+       ``top`` but below the launch line, kept the window. The line was never
+       requested, and the wave never issued again.
+     - high
+     - The window is kept only when the target line is in range and its
+       slot is present or pending. Otherwise it is cleared and the epoch
+       advances.
+     - Protocol model (``KEEP_NEEDS_SLOT``). ``redirects``: taken redirects
+       inside and outside the window
+   * - R17
+     - Model checking: a core reset returns epochs to 0 and the epoch wraps
+       after eight clears, so a fill requested before them matched a new
+       request's tag and address and was written with the old image.
+     - medium
+     - None in the RTL. The program image may change only while no line
+       request of that wave is outstanding. The new request's own fill is
+       then dropped and counted.
+     - Protocol model (``DRAINED_CHANGE``). ``core_reset``: fills held across
+       a reset with the same tag
+   * - R18
+     - Model checking: a fill checked in f+1 was written in f+2 although a
+       launch or a new request took its slot at the end of f+1 or f+2, so
+       the old line was marked present under the new line.
+     - high
+     - The check refuses a wave cleared at the end of f+1, and a clear or a
+       request at the write edge leaves no present bit. A request at the end
+       of f+1 still lets the old line in, and is open.
+     - Pipeline model (``RECHECK_WRITE``). No directed bench case yet
+   * - R19
+     - Trial placement at ``QUEUE_DEPTH`` 16: the arbiter reselected the held
+       wave, so the late literal wait and accept steered the macro address
+       pins. Slack was -99 ps at the macro address.
+     - high
+     - The arbiter ignores the hold. The held read is dropped and its wave
+       competes again, and only the credit charge and R2 see the hold.
+     - Trial placement at ``QUEUE_DEPTH`` 17, 0.0 ps WNS at SS (run records,
+       Trial placement). ``stalls``
+   * - R20
+     - The testbench's workload: the reservation applied on every queue, so
+       a refused priority port held the other port back even on queues only
+       the refused bundle named. One stalled unit stopped both ports.
+     - high
+     - The other port is tested on top of the priority port's demand only on
+       queues that both bundles name.
+     - ``workload`` throughput. ``full``: tex stalls of ``QUEUE_DEPTH``/2
+       cycles with no slowdown of port 0. ``arbitration``: the R2 bound
+   * - R21
+     - FAULT bits were raised on every cycle the faulting bundle sat in a
+       held R2, so a write-1-to-clear during the hold was undone.
+     - medium
+     - Decode raises the bit once per faulting bundle, in its first cycle in
+       S2.
+     - ``faults`` and ``regs``: FAULT bits exactly the faulting waves, and
+       write-1-to-clear with strobes. A clear during a held pipe is not
+       tested directly

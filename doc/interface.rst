@@ -2,7 +2,7 @@
 Ports and Registers
 ====================
 
-Grimsby-IFU is the module ``grimsby_ifu #(parameter QUEUE_DEPTH = 24)``. Every
+Grimsby-IFU is the module ``grimsby_ifu #(parameter QUEUE_DEPTH = 17)``. Every
 port except the clocks, resets and scan is registered at the boundary. Every
 handshake is valid/ready, and a transfer happens at a rising edge of the
 port's clock at which both are 1. An output's valid, once 1, stays 1 with its
@@ -63,8 +63,11 @@ cache may return fills in any order and after any delay. The block writes a
 fill only when the wave's window is valid, the slot ``tag[2:0]`` equals
 ``addr[2:0]`` and is pending, the address lies in the window and the tag's
 epoch equals the wave's epoch. Every other fill is accepted, dropped and
-counted in DROPPED. A written line with ``ic_fill_error`` set makes each
-bundle that covers it a fault.
+counted in DROPPED. The rules for a fill whose slot is cleared or requested
+again while it is written, and for tags reused after a core reset or an epoch
+wrap, are given in Grimsby-IFU Specification, section Fetch window and fills.
+A written line with ``ic_fill_error`` set makes each bundle that covers it a
+fault.
 
 
 PC redirect
@@ -82,13 +85,14 @@ port                dir  width  clock     budget  content
                                                   state only
 ==================  ===  =====  ========  ======  ============================
 
-The intake holds three redirects (the input register and two FIFO entries),
-and ``redir_ready`` is 1 while it has room. Redirects are taken from the
-intake in arrival order. A redirect handshaked in cycle ``r`` reaches its
-wave's pending register at the end of ``r+1`` at the earliest and is applied
-at the end of ``r+2`` at the earliest. A launch to an idle wave on an idle
-request port gives ``ic_req_valid`` in cycle ``r+4``. The effect of each kind
-is given in Grimsby-IFU Specification, section Redirects.
+The intake holds two redirects, and ``redir_ready`` is 1 while it will have
+room after the current cycle. Redirects are taken from the intake in arrival
+order. A redirect handshaked in cycle ``r`` reaches its wave's pending
+register at the end of ``r+1`` at the earliest and is applied at the end of
+``r+3`` at the earliest. A launch to an idle wave on an idle request port
+gives ``ic_req_valid`` in cycle ``r+6``. The effect of each kind, and the
+scalar unit's obligation on taken and not-taken redirects, are given in
+Grimsby-IFU Specification, section Redirects.
 
 
 Unit queues
@@ -132,21 +136,24 @@ port                    dir  width  clock     budget  content
 ``litP_resp_ready``     in   1      core_clk  430 ps
 ======================  ===  =====  ========  ======  ========================
 
-Requests are read in order, one per cycle, and each gets exactly one
-response, in request order. A request handshaked in cycle ``r`` is read from
-the macro at the end of ``r+1``, or at the end of the cycle after the
-previous request's read if that is later. The read waits one cycle more when
-the same macro row is written at that edge. The response is valid two cycles
+Requests enter a 2-entry request FIFO and are read in order, one per cycle
+at most. Each gets exactly one response, in request order, through a 3-entry
+response buffer (the output register and two entries behind it). A request
+handshaked in cycle ``r`` is read from the macro at the end of ``r+1``, or at
+the end of the cycle after the previous request's read if that is later. The
+read waits one cycle more at every edge that writes the same macro row, which
+can repeat when the row is written in consecutive cycles, and it waits while
+the response buffer has no room for it. The response is valid two cycles
 after the read edge, so a request with no wait has ``resp_valid`` in ``r+3``,
-and one that waited for a write in ``r+4``.
+and one that waited for one write in ``r+4``. Nothing is forwarded.
 
 With ``resp_ready`` held at 1 and no write collision, ``req_ready`` stays 1
 and one request per cycle is served. While responses wait for
-``resp_ready``, reads may pause and ``req_ready`` may fall, and no response
-is lost. A literal is in use from its allocation until the read of a request
-with ``release`` set, and its lane can be allocated again from the cycle
-after that read. A read of a literal that is not in use returns unspecified
-data.
+``resp_ready``, reads may pause and ``req_ready`` may fall, and no request or
+response is lost. A literal is in use from its allocation until the read of a
+request with ``release`` set. The read edge frees it, and its lane can be
+allocated again from the cycle after that read. A read of a literal that is
+not in use returns unspecified data.
 
 
 AXI4-Lite
@@ -210,7 +217,8 @@ the core domain. Bits not listed read 0.
      - INFO
      - RO
      - constant
-     - [7:0] ``QUEUE_DEPTH``, [15:8] 32 (waves), [23:16] 6 (queues)
+     - [7:0] ``QUEUE_DEPTH``, [15:8] 32 (waves), [23:16] 6 (queues),
+       so 0x00062011 at ``QUEUE_DEPTH`` 17
    * - 0x010
      - WEIGHT0
      - RW
@@ -234,7 +242,7 @@ the core domain. Bits not listed read 0.
    * - 0x020 + 4q
      - THRESH0 to THRESH5
      - RW
-     - ``QUEUE_DEPTH``
+     - ``QUEUE_DEPTH`` (17)
      - [4:0] threshold of queue q (valu0, valu1, sfu, tex, salu, exp)
    * - 0x040
      - STATUS
@@ -256,7 +264,7 @@ the core domain. Bits not listed read 0.
      - SNAPSHOT
      - WO
      - none
-     - a write copies the seven counters, a read returns 0
+     - any write copies the seven counters, a read returns 0
    * - 0x060 + 4q
      - SNAP_SLOTS0 to SNAP_SLOTS5
      - RO
@@ -268,55 +276,84 @@ the core domain. Bits not listed read 0.
      - 0
      - [31:0] ``core_clk`` cycles since core reset, at the last snapshot
 
-A weight of 0 behaves as 1. A write to THRESHq with ``wstrb[0]`` set stores
-``max(2, min(wdata[4:0], QUEUE_DEPTH))``, and the new threshold governs the
-queue's free flags from the second cycle after the core side performs the
-write. A queue above a lowered threshold loses nothing and accepts no slot
-until its occupancy falls below the threshold. STATUS bits are live. A FAULT
-bit is set in the cycle its faulting bundle leaves S2, and writing 1 clears
-it.
+A weight of 0 behaves as 1. A write to THRESHq takes ``wdata[4:0]`` only when
+``wstrb[0]`` is set, and then stores ``max(2, min(wdata[4:0],
+QUEUE_DEPTH))``. The new threshold governs the queue's free flags from the
+second cycle after the core side performs the write. A queue above a lowered
+threshold loses nothing and accepts no slot until its occupancy falls below
+the threshold. The effect of the threshold on ride-out and rate is given in
+Grimsby-IFU Specification, section Unit queues. STATUS bits [5:0] are
+registered with the free flags, so they see a pop one cycle late, and bit 6
+follows FAULT. A FAULT bit is set once for each faulting bundle, in the first
+cycle the bundle is in S2, and writing 1 clears it. A fault and a clear of
+the same bit in one cycle leave it set.
 
-The six slot counters are free-running 32-bit counters that add, each cycle,
-the number of slots accepted into their queue (0 to 2, fault slots included),
-and wrap. The cycle counter is 0 in the first cycle after core reset and
-counts every ``core_clk`` cycle. A write to SNAPSHOT, whatever its data and
-strobes, copies all seven counters as they stand at the start of the cycle in
-which the core side performs it.
+The six slot counters are free-running 32-bit counters that count the slots
+accepted into their queue (0 to 2 a cycle, fault slots included) and wrap.
+They lag the accept, so the count of slots accepted in cycle ``a`` is added at
+the end of ``a+1``. The cycle counter is 0 in the first cycle after core
+reset and counts every ``core_clk`` cycle. Any write to SNAPSHOT, whatever its
+data and strobes, copies all seven counters at the ``core_clk`` edge ``E`` at
+which the core side performs it. SNAP_SLOTS then holds the slots accepted in
+cycles up to ``E-2``, and SNAP_CYCLES the cycle count in the cycle that ends
+at ``E``.
 
 
 Resets
 ======
 
-Each raw reset is sampled at the rising edges of its own clock through two
-flops. When the raw reset is first sampled low at edge ``k``, the domain's
-synchronized reset is 1 after edge ``k+1``. When it is first sampled high
-at edge ``j``, the synchronized reset is 0 after edge ``j+1``.
+Each raw reset passes two plain flops clocked by its own clock. When the raw
+reset is first sampled low at edge ``k``, the domain's synchronized reset is
+1 after edge ``k+1``. When it is first sampled high at edge ``j``, the
+synchronized reset is 0 after edge ``j+1``. The logic resets at every edge
+from ``k+2`` to ``j+1``.
 
-Core domain:
+Core domain, with ``k`` and ``j`` counted in ``core_clk`` edges:
 
-* Every core valid and ready output is 0 from edge ``k+1`` until edge
-  ``j+1``, so the last transfer before the reset can complete at edge
-  ``k+1``. The logic resets at every edge from ``k+2`` to ``j+1``.
-* From edge ``j+1``, ``ic_fill_ready``, ``redir_ready`` and both
-  ``litP_req_ready`` are 1 and every queue and response valid is 0, so a
-  transfer can complete at edge ``j+2``, the first edge after the reset.
+* Every core valid and ready output is a flop that the reset clears at edge
+  ``k+2``. It is 0 after that edge until edge ``j+2``, so the last transfer
+  before the reset can complete at edge ``k+2``.
+* After edge ``j+2``, ``ic_fill_ready``, ``redir_ready`` and both
+  ``litP_req_ready`` are 1 and every request, queue and response valid is 0,
+  so the first transfer after the reset can complete at edge ``j+3``.
 * The state after a core reset is given in Grimsby-IFU Specification,
   section Resets. Fills for requests made before the reset are accepted,
   dropped and counted.
 
 AXI domain, with ``k`` and ``j`` counted in ``axi_clk`` edges:
 
-* ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0 from
-  edge ``k+1`` until edge ``j+1``. An access in progress is abandoned without
-  a response. A write that had already passed to the core side takes effect.
-* From edge ``j+1`` the slave is idle and its readies are 1, provided the
+* ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are cleared
+  at edge ``k+2``, the third ``axi_clk`` edge after ``axi_rst_n`` falls, and
+  stay 0 until edge ``j+2``. An access in progress is abandoned without a
+  response. A write that had already passed to the core side takes effect.
+* After edge ``j+2`` the slave is idle and its readies are 1, provided the
   core domain is out of reset and the core side has finished any access it
-  was given, so an access can be taken at edge ``j+2``.
+  was given, so an access can be taken at edge ``j+3``.
 * Core traffic and the register contents are not affected.
 
-While the core domain is in reset, ``awready``, ``wready`` and ``arready``
-are 0. An access already accepted when the core domain enters reset completes
-with SLVERR and read data 0.
+The AXI readies are also 0 while the core domain is in reset. They fall at
+the second ``axi_clk`` edge after ``core_rst_n`` falls, which is the first
+``axi_clk`` edge at or after ``core_clk`` edge ``k+2``. An access taken at
+that edge or already in progress completes with SLVERR and read data 0. After
+``core_rst_n`` rises, the readies return at the first ``axi_clk`` edge at or
+after ``core_clk`` edge ``j+3``, which is the second or third ``axi_clk`` edge
+after the pin rises, so one or two ``axi_clk`` cycles after the core domain
+leaves reset.
+
+Known limitation
+----------------
+
+The ready outputs are flops cleared by the synchronous reset, so they fall
+one edge after the synchronized reset rises. At edge ``k+2`` a ready is still
+1 while the logic behind it already resets. A fill on ``ic_fill_``, a
+redirect on ``redir_`` or a literal request on ``litP_req_`` that completes
+its handshake at that edge is lost: the fill is neither written nor counted,
+the redirect is not applied, and the literal request gets no response. In the
+same way an AXI handshake on an address or write-data channel at
+``axi_clk`` edge ``k+2`` of an AXI reset is lost without a response. Transfers out of the block at
+edge ``k+2`` (a line request, a queue slot, a literal response) are delivered
+normally. A master that must not lose a transfer holds its valid low from the
+first edge at which it drives the reset until the reset ends.
 
 
 Fixed latencies
@@ -334,10 +371,16 @@ fill handshake for a launched wave on an    first ``q_valid`` in ``f+9``
 idle port
 literal request handshake in ``r``          ``resp_valid`` in ``r+3``,
                                             ``r+4`` after a write collision
-redirect handshake in ``r``                 applied at the end of ``r+2``
+redirect handshake in ``r``                 applied at the end of ``r+3``
                                             at the earliest
+launch handshake in ``r`` to an idle wave   ``ic_req_valid`` in ``r+6``
+on an idle request port
 read of a literal with ``release`` set      lane can be allocated in the
                                             next cycle
+accept of a slot in cycle ``a``             in the slot counter at the end
+                                            of ``a+1``
+pop of a queue head at edge ``p``           free flags and STATUS updated
+                                            at edge ``p+1``
 ==========================================  ==============================
 
 
@@ -352,16 +395,16 @@ Where requests meet
      - outcome
    * - a fill write and a bundle read on one port's fetch-buffer macros in
        one cycle
-     - The fill wins. The port selects no wave in that cycle, a bundle held
-       in R1 is dropped, and the read is repeated when the wave is selected
-       again.
+     - The fill wins. The port selects no wave in that cycle, and the waves
+       compete again from the next.
    * - a literal read and a literal write to the same macro row at one edge
      - The read waits one cycle and returns the newly written row. Nothing is
        forwarded.
    * - a redirect and a bundle of the same wave in S1 to S4
-     - The redirect waits in the wave's pending register. The wave is not
-       selected again, a bundle of it held in R1 is dropped, and the redirect
-       applies once the bundles in R2 to R4 have been accepted or dropped.
+     - The redirect waits in the wave's pending register and the wave is not
+       selected again. Its bundles already in R1 to R4 are delivered or
+       dropped as usual, and the redirect applies at the end of the cycle
+       after the first cycle in which none is left.
    * - a second redirect for a wave whose redirect is still pending
      - It waits at the head of the intake, and the redirects behind it wait
        too, until the pending one is applied.
@@ -369,21 +412,26 @@ Where requests meet
      - Each applies on its own wave's condition. Their order across waves is
        free.
    * - slots of both ports for one queue in one cycle
-     - Port 0's slots are written first, then port 1's, each in slot order.
-       Order across waves is free. Each wave's slots stay in program order.
+     - When both ports are accepted, port 0's slots are written first, then
+       port 1's, each in slot order. When only one is accepted, its slots go
+       first. Order across waves is free. Each wave's slots stay in program
+       order.
    * - both ports' bundles for queues without room for both
      - The priority port is accepted if it fits alone. The other is accepted
-       only if both fit, counting the priority port's demand even when it is
-       refused. A refused priority port keeps priority, and a port refused
-       while the other was accepted takes it.
+       only if, on every queue it names, both demands fit, counting the
+       priority port's demand even when it is refused. Queues it does not
+       name cannot hold it back. A refused priority port keeps priority.
+       Priority passes to the other port when the priority port is accepted
+       and the other is refused.
    * - a fill for a line that is no longer wanted (window cleared, slot
        reused, epoch changed, address outside the window)
      - It is accepted, dropped and counted in DROPPED.
    * - a redirect apply, a line request and a fill's present bit for one
        wave at one edge
      - They take effect in that order. A fill that passed its check but
-       whose slot is cleared or reused at the same edge writes the macros,
-       leaves no present bit and is not counted.
+       whose slot is cleared or requested again at the edge it is written
+       writes the macros, leaves no present bit and is not counted. A slot
+       requested again stays pending for the new line.
    * - line requests of several waves
      - One per cycle in round-robin order. Their order across waves is free.
    * - fills returned for several requests
@@ -392,8 +440,12 @@ Where requests meet
      - The lane is still in use in that cycle and free from the next.
    * - a fault setting a FAULT bit and a write clearing it, in one cycle
      - The bit stays set.
+   * - a write clearing a FAULT bit while the faulting bundle is held in S2
+     - The bit stays clear. A bundle raises its FAULT bit once, in its first
+       cycle in S2.
    * - a SNAPSHOT write and counter increments in one cycle
-     - The snapshot takes the counts before that cycle's increments.
+     - The snapshot takes the counts before that cycle's increments, so it
+       holds the slots accepted up to two cycles earlier.
    * - an AXI read and write taken at the same edge
      - The write is performed first, then the read.
    * - a THRESH write and a queue above the new threshold

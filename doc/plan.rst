@@ -23,9 +23,9 @@ ports, the registers and the outcome wherever requests meet are given in
 Ports and Registers.
 
 The one sizing parameter is ``QUEUE_DEPTH``, the number of entries of each
-unit queue including its head register. It is planned at 24, legal from 8
-to 30, and is set by the first synthesis to come nearest 85,000 placed
-instances.
+unit queue including its head register. It is 17, within the legal range of
+8 to 30, chosen from the first synthesis and placements to come nearest
+85,000 placed instances (see Sizes and margins).
 
 
 Units
@@ -196,10 +196,11 @@ S5     write     write-port registers into queue entries     queue entry
 =====  ========  ==========================================  ================
 
 R1 holds the selected wave, its PC, the presence copies and a valid bit. The
-macro address pins are driven combinationally in S0, so the macros read at
-the edge that loads R1. R2 holds the rotated 256-bit bundle, wave, PC,
-presence copies and valid. R4 holds four formatted slots, the slot valid bits,
-each slot's queue index and the bundle's demand on each queue (0 to 2).
+macro address pins are driven combinationally in S0 from the selection alone,
+so the macros read at the edge that loads R1. R2 holds the rotated 256-bit
+bundle, wave, PC, presence copies and valid. R4 holds four formatted slots,
+the slot valid bits, each slot's queue index and the bundle's demand on each
+queue (0 to 2).
 
 Cycle by cycle
 --------------
@@ -253,13 +254,15 @@ Selectable waves
 A wave is ready for selection when all of these hold:
 
 * it is running (not idle, not parked),
-* it has no pending redirect,
+* it has no pending redirect and none at the head of the intake,
 * it has no bundle in R1 or R2 of its port,
 * the line of its PC is in the window and present,
 * if a bundle at this PC was dropped for an absent next line (the wave's
   wait-next flag), that next line is present.
 
 The ready vector of each port comes from registered state in fetch control.
+It lags by a cycle, so the arbiter itself leaves out the wave whose bundle is
+in R1.
 
 Presence copies
 ---------------
@@ -273,15 +276,16 @@ check therefore cannot let words that were read before it issue.
 Weighted selection
 ------------------
 
-Each wave has a 4-bit credit. Among the ready waves, the arbiter prefers
-those with credit left and takes the first of them in round-robin order,
-starting after the wave it last selected. When no ready wave has credit left,
-it takes the first ready wave in round-robin order and reloads every credit of
-the port with its weight, a weight of 0 counting as 1. A wave's credit is
-charged by one when its bundle moves from R1 to R2. A charge in the same cycle
-as a reload applies after the reload. Credits reset to 0, so the first
-selection after reset reloads them. Reselection during a hold, described
-below, does not move the round-robin position.
+Each wave has a 4-bit credit. Among the ready waves, the arbiter prefers those
+with credit left and takes the first of them in round-robin order, starting
+after the wave it last selected. When none has credit left, it takes the first
+in round-robin order and reloads every credit of the port with its weight, a
+weight of 0 counting as 1. The reload is registered, so it lands at the end of
+the next cycle. In that cycle the arbiter still sees no credit, picks again in
+round-robin order and reloads once more a cycle later. A wave's credit is
+charged by one when its bundle moves from R1 to R2, never below 0, and a
+charge in the same cycle as a reload applies after the reload. Credits reset
+to 0, so the first selection after reset reloads them.
 
 The arbiter selects nothing in a cycle in which its port's ``fill_we`` is 1.
 
@@ -296,13 +300,18 @@ The port holds when S4 refuses its bundle or when S3 cannot allocate literals:
 * R4 loads when ``stall_p`` is 0, and loads a bubble when ``lit_wait_p`` is 1,
 * R2 and R3 load when ``adv_p = !stall_p && !lit_wait_p``.
 
-The macro outputs are not held. When ``adv_p`` is 0 the bundle read in S1 is
-dropped and R1 is reloaded from S0. During a hold S0 selects the wave in R1
-again, at its unchanged PC, unless that wave now has a pending redirect or is
-no longer selectable for a reason other than its own bundle in R1, or the
-port's ``fill_we`` is 1. The arbiter selects no other wave during a hold.
-The macro output is then fresh in the cycle the hold ends. While R2 is held its S2 write-back repeats every cycle, which is safe
-because the write-back only depends on R2.
+The macro outputs are not held, and the hold does not reach the arbiter or
+the macro address pins. The arbiter keeps selecting during a hold exactly as
+it does otherwise. When ``adv_p`` is 0 the bundle read in S1 is dropped and
+R1 is reloaded from that cycle's selection. The dropped bundle has not
+written back, so its wave competes again from its unchanged PC, from the
+next cycle on. The selection made in the last held cycle is read in the
+first cycle after the hold and enters R2 at its end, so the macro output is
+always fresh. A bundle in R1 whose wave gets a pending redirect is not
+selected again, because that wave is no longer ready.
+
+While R2 is held its S2 write-back repeats every cycle, which is safe because
+the write-back only depends on R2.
 
 S2 checks and write-back
 ------------------------
@@ -329,7 +338,14 @@ drop               PC unchanged, wait-next set when ``L+1`` was the absent
 =================  =========================================================
 
 A dropped bundle becomes a bubble in R3. A fault replaces the bundle with one
-fault slot. The wait-next flag is cleared whenever the wave's PC changes.
+fault slot. The wait-next flag is cleared by a launch, by any taken redirect
+and by a write-back that advances the PC, and by nothing else.
+
+Decode raises the wave's FAULT bit once per faulting bundle, in the first
+cycle the bundle is in S2. That is the cycle in which it moves from R2 to R3
+unless the port holds. A held R2 does not raise the bit again, so a
+write-1-to-clear during a held pipe is not undone. A new fault wins over a
+clear of the same bit in the same cycle.
 
 
 Bundle accept
@@ -344,27 +360,34 @@ for queue ``q`` (0 to 2), and 0 for every queue when R4 holds no bundle.
 With A the priority port and B the other:
 
 * ``fitA``: for every queue, ``dem_A[q] <= room[q]``,
-* ``fitAB``: for every queue, ``dem_A[q] + dem_B[q] <= room[q]``, where a sum
-  above 2 never fits,
+* ``fitB``: for every queue that B names (``dem_B[q] > 0``),
+  ``dem_A[q] + dem_B[q] <= room[q]``, where a sum above 2 never fits,
 * ``accept_A = valid_A && fitA``,
-* ``accept_B = valid_B && fitAB``.
+* ``accept_B = valid_B && fitB``.
 
-``dem_A`` counts in ``fitAB`` even when A is refused, so a refused priority
-port reserves its demand and the other port cannot take those entries first.
-Priority resets to port 0. When A is accepted while B is valid and refused,
-B takes priority. Otherwise priority is unchanged, so a refused port keeps it
-until it is accepted.
+The priority port is tested alone. The other port is tested on top of the
+priority port's demand, but only on the queues that both bundles name.
+``dem_A`` counts there even when A is refused, so a refused priority port
+reserves its demand on those queues and B cannot take the entries first. A
+queue that B does not name cannot hold B back, so a stalled unit holds back
+only the bundles that name its queue.
+
+Priority resets to port 0. It passes to B when A is accepted and B is valid
+and refused. Otherwise it stays, so a refused priority port keeps it until it
+is accepted.
 
 In a cycle where both ports are accepted, port 0's slots come before port 1's
-in every queue, and within a port the slots go in slot order. Write-port
-register 0 of a queue takes the first slot and register 1 the second, and the
-queue writes them in that order. The slot counters of the control registers
-count the slots that enter R5.
+in every queue. When only one port is accepted, its slots go first. Within a
+port the slots go in slot order. Write-port register 0 of a queue takes the
+first slot and register 1 the second, and the queue writes them in that
+order. The slot counters of the control registers count the slots that enter
+R5.
 
 The accept drives the clock-gate enables of R2, R3 and R4 of both ports, the
-drop of the bundle in S1, the S0 reselection and the free-flag update. It
-fans out to a few dozen gate enables rather than to thousands of flop enables,
-and it sits at the die centre between the two decode pipes.
+drop of the bundle in S1, the credit charge and the free-flag update. It fans
+out to a few dozen gate enables rather than to thousands of flop enables, and
+it sits at the die centre between the two decode pipes. It does not reach
+the issue arbiter's selection or the macro address pins.
 
 
 Fetch window and fills
@@ -378,8 +401,12 @@ wait-next flag and a pending-redirect register (valid, kind, PC).
 When valid, the window holds lines ``top-7`` to ``top``, and line ``X`` lives
 in slot ``X[2:0]``, which is fetch-buffer row ``{wave[3:0], X[2:0]}``. A line
 is present when its slot's present bit is set and the line lies in that range.
-Clearing the window clears the valid bit and every slot's present, pending and
-error bits, and advances the epoch by one.
+
+The window is cleared by a launch and by a taken redirect that does not keep
+it (see Redirects). A clear resets the valid bit and the present, pending and
+error bits of all eight slots, not only the valid bit, and advances the epoch
+by one. A core reset clears every window in the same way and returns every
+epoch to 0.
 
 Line requests
 -------------
@@ -399,7 +426,10 @@ pending redirect make no requests. One request per cycle is chosen across the
 when that register is empty or its transfer completes in the same cycle.
 
 Prefetch runs two lines ahead of the PC, and lines behind the PC stay until a
-request needs their slot, so a loop of up to six lines runs without fills.
+request needs their slot, so a loop of up to six lines runs without fills. A
+bundle that ends on the last word of line ``top`` leaves the PC in line
+``top+1``. That is not a window clear. The wave requests ``top+1`` at once,
+because ``top < L + 2``, and is selectable when it arrives.
 
 Fill check
 ----------
@@ -407,8 +437,9 @@ Fill check
 In cycle ``f+1`` the returned line is checked against the wave named by its
 tag. It is written only when all of these hold:
 
-* the wave's window is valid,
-* the slot ``tag.slot`` equals ``addr[2:0]`` and is pending,
+* the wave's window is valid and is not cleared at the end of ``f+1``,
+* the slot ``tag.slot`` equals ``addr[2:0]`` and is pending, and no earlier
+  fill for that slot is written at the end of ``f+1``,
 * ``top-7 <= addr <= top``,
 * ``tag.epoch`` equals the wave's epoch.
 
@@ -418,30 +449,47 @@ all at the end of ``f+2``, when the four macros write the line.
 
 State updates of one wave that fall on the same edge take effect in this
 order: a redirect apply, then a line request, then a fill's present bit. A
-fill that passed its check but whose slot is cleared or reused at the same
-edge still writes the macros, leaves no present bit and is not counted as
-dropped.
+fill whose slot is cleared or requested again at the edge it is written
+still writes the macros, but leaves no present, pending or error bit of its
+own, and is not counted as dropped. A request therefore wins over a fill on
+the same slot at the same edge, and the slot stays pending for the new line.
 
-The epoch wraps after eight window clears. A fill outstanding across eight
-clears of its wave, with a line address inside the new window and its slot
-pending, would be written. Its data is then the line at that address.
+A fill error stays in its slot until the window is cleared (a launch, a
+taken redirect outside the window, a core reset) or the slot is requested
+again for another line. Until then a not-taken redirect to a wave parked by
+the fault, or a taken redirect to a line still in the window, issues the
+bundle again and it faults again.
+
+Program image
+-------------
+
+The program image at an address may change only while no line request of
+that wave is outstanding at the instruction cache, which the loader ensures
+by draining or invalidating the cache. The epoch alone cannot keep an old
+image out, because a core reset returns epochs to 0 and the 3-bit epoch wraps
+after eight window clears. A fill requested before a core reset or eight
+clears can then carry the same tag and address as a new request. It is
+written and carries the old image. The new request's own fill then finds its
+slot no longer pending and is dropped and counted in DROPPED. With the image
+unchanged, as this rule requires, the data is the same.
 
 
 Redirects
 =========
 
-Redirects arrive from the scalar unit on ``redir_``. The intake is the input
-register and a two-entry FIFO. Each cycle the oldest entry moves into its
-wave's pending-redirect register when that register is empty. A second
-redirect for a wave whose register is still full waits at the head of the
-intake, and the entries behind it wait too. ``redir_ready`` is a flop that is
-1 while the intake has room.
+Redirects arrive from the scalar unit on ``redir_``. The intake is a
+two-entry FIFO written straight from the port. Each cycle the oldest entry
+moves into its wave's pending-redirect register when that register is empty.
+A second redirect for a wave whose register is still full waits at the head
+of the intake, and the entries behind it wait too. ``redir_ready`` is a flop
+that is 1 while the intake will have a free entry after the current cycle.
 
-A wave with a pending redirect leaves S0 selection and makes no requests at
-once. The redirect is applied at the end of the first cycle in which the wave
-has no bundle in R1 to R4 of its port, so bundles selected before it are
-delivered and none after it come from the old path. Redirects for other waves
-keep flowing meanwhile.
+A wave whose redirect is at the head of the intake or in its pending register
+makes no line requests and is not ready for selection from the next cycle.
+The wave is checked each cycle for bundles in R1 to R4 of its port, and the
+redirect is applied at the end of the cycle after the first check that finds
+none, so bundles selected before it are delivered and none after it come
+from the old path. Redirects for other waves keep flowing meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -452,9 +500,11 @@ keep flowing meanwhile.
    * - 0 launch
      - ``pc := P``, window cleared, wait-next cleared, state run
    * - 1 taken
-     - ``pc := P``, wait-next cleared. The window is kept when ``P``'s line
-       lies in it and cleared otherwise. A running or parked wave runs, an
-       idle wave stays idle.
+     - ``pc := P``, wait-next cleared. The window is kept only when ``P``'s
+       line lies in ``top-7`` to ``top`` and its slot is present or pending.
+       Otherwise it is cleared and the epoch advances, also when the window
+       was already invalid. A running or parked wave runs, an idle wave stays
+       idle.
    * - 2 not taken
      - a parked wave runs at its unchanged PC, which is already the
        fall-through. A running or idle wave is unchanged.
@@ -463,7 +513,15 @@ keep flowing meanwhile.
 
 Every launch clears the window and advances the epoch, even when ``P`` lies
 in the window, so a relaunch runs the new program and does not fault again on
-a stored fill error. Only a taken branch keeps the window.
+a stored fill error. Only a taken branch keeps the window. A target line in
+range whose slot is neither present nor pending (below the line of the last
+launch, never requested) clears the window, because the wave would otherwise
+wait for a line that is never requested.
+
+Redirects of one wave are applied in arrival order. The scalar unit must send
+taken or not taken only for the branch or fault that parked the wave's
+current path, and never after it has sent a launch or stop for that wave,
+because an outcome queued behind a launch would be applied to the new path.
 
 
 Literal store
@@ -490,21 +548,38 @@ Write
 
 Because a bundle's literals share one row group, each macro takes at most one
 write per bundle, with the write mask set on the 32-bit halves written. The
-write happens at the end of the cycle after the allocation, well before the
-slot can reach a queue head. A wave issues at most every third cycle, so a
-row of one wave is written at most every third cycle.
+allocation is registered into a write stage, and the macros are written at
+the end of the cycle after the allocation, before the slot can reach a queue
+head. After a hold, bundles of one wave can allocate in consecutive cycles,
+so one row can be written in consecutive cycles.
 
 Read and release
 ----------------
 
-The read port's request register loads at the handshake. The macro is read in
-the next cycle, unless that cycle writes the same row of the same macro, in
-which case the read waits one cycle. The store never forwards written data.
-The response register holds ``{32 copies of lit[31], lit[31:0]}``.
+The read port takes requests into a 2-entry request FIFO. The oldest request
+is read from its macro at the first edge at which all of these hold:
+
+* the request was taken at an earlier edge,
+* the same edge does not write the same row of the same macro,
+* the response side, an output register and a two-entry buffer (three
+  entries), has room for the result counting the reads still in flight.
+
+A request handshaked in cycle ``r`` is therefore read at the end of ``r+1``
+at the earliest and gives ``resp_valid`` in ``r+3``, or in ``r+4`` after a
+same-row collision. The collision is checked again at every edge, so the
+read waits once more for each further cycle in which the row is written.
+The store never forwards written data. The response register holds ``{32
+copies of lit[31], lit[31:0]}``.
+
+``req_ready`` is a flop. It stays 1 while ``resp_ready`` is held at 1 and no
+collision occurs, so one request per cycle is served. When responses back up
+or a read waits, it falls before the FIFO can overflow, and no request or
+response is lost.
 
 A literal is in use from its allocation until the macro read of a request
-with ``release`` set. It can be allocated again from the cycle after that
-read. A read of a literal that is not in use returns unspecified data.
+with ``release`` set. The read edge frees it, and it can be allocated again
+from the cycle after that read. A read of a literal that is not in use
+returns unspecified data.
 
 
 Unit queues
@@ -517,12 +592,24 @@ A write into an empty queue goes straight into the head register.
 
 The occupancy counts the entries in the queue and the slots accepted into R5
 that have not yet been written. ``free1`` and ``free2`` are registered each
-cycle from the occupancy after that cycle's accepts and pop. ``free1`` is 1
-when the occupancy is at most ``thr-1``, and ``free2`` when it is at most
-``thr-2``, with ``thr`` the queue's threshold (2 to ``QUEUE_DEPTH``).
+cycle from the occupancy after that cycle's accepts. ``free1`` is 1 when the
+occupancy is at most ``thr-1``, and ``free2`` when it is at most ``thr-2``,
+with ``thr`` the queue's threshold (2 to ``QUEUE_DEPTH``). A pop is
+registered first and reaches the occupancy one cycle late, to keep
+``q_NAME_ready`` off the flag logic. The flags are therefore one entry
+pessimistic for one cycle after each pop. STATUS bit ``q`` is registered
+with the flags and is 1 when ``free1`` is 0.
 
-At the planned depth of 24 and two writes a clock, a queue at its threshold
-rides out 12 cycles of its unit's stall before the accept refuses.
+The threshold caps the occupancy, so it sets both how long a queue rides out
+its unit's stall and how fast it can run. A slot counts against the
+threshold from its accept in cycle ``a`` until cycle ``a+4`` at the earliest.
+It is written into the queue at the end of ``a+1``, popped at the end of
+``a+2`` at the earliest, and the pop reaches the flags at the end of ``a+3``.
+A queue therefore sustains at most ``thr/4`` slots per clock: about 0.5 at
+threshold 2, and its unit's full rate of one slot per clock from threshold
+4. At two writes a clock, an empty queue whose unit stalls takes
+``thr/2`` cycles of writes before the accept refuses it. At the default
+threshold of ``QUEUE_DEPTH`` 17 that ride-out is eight cycles.
 
 
 Control registers
@@ -533,13 +620,13 @@ Registers. They are used as follows.
 
 * WEIGHT0 to WEIGHT3 give each wave's 4-bit weight, which the issue arbiter
   loads into the wave's credit at each reload.
-* THRESH0 to THRESH5 set each queue's threshold. A threshold below
-  ``QUEUE_DEPTH`` leaves entries unused and shortens the time a slot waits in
-  that queue.
+* THRESH0 to THRESH5 set each queue's threshold, with the effect given in
+  Unit queues. A threshold below ``QUEUE_DEPTH`` leaves entries unused,
+  shortens the time a slot waits in that queue and shortens its ride-out.
 * STATUS shows which queues have no free entry against their threshold, and
   whether any FAULT bit is set.
-* FAULT holds one sticky bit per wave, set by a fault slot and cleared by
-  writing 1.
+* FAULT holds one sticky bit per wave, set once by decode for each faulting
+  bundle (see S2 checks and write-back) and cleared by writing 1.
 * DROPPED counts fills dropped by the fill check since core reset.
 * Six free-running 32-bit counters count the slots accepted into each queue,
   and a seventh counts ``core_clk`` cycles. A write to SNAPSHOT copies all
@@ -584,7 +671,7 @@ more than this:
 * ``fakeregfile_128x64``: a write edge stores the bits of ``wdata_in`` whose
   ``wmask_in`` bit is 1. A read edge presents the row on ``rdata_out``. A
   read of the row that is written at the same edge returns unknown (four
-  states) or fails an assertion. The design never does that.
+  states). The design never does that.
 
 Timing from the views is an estimate. Each view gives 218 ps from clock to
 output and 50 ps of setup and of hold on every input, and sign-off derates
@@ -617,8 +704,11 @@ Core reset alone
 * Every literal is free. Literal requests and responses in flight are lost.
 * The control registers return to their reset values, including the
   counters, snapshots, FAULT and DROPPED.
-* No core port accepts a transfer while ``rst`` is 1, and the AXI port accepts
-  no access.
+* Every core valid and ready output is cleared at the first edge at which
+  ``rst`` is 1 and stays 0 until the edge after ``rst`` falls. The AXI
+  readies are 0 meanwhile, and an access already taken completes with
+  SLVERR. The edges, and the one edge at which a transfer can still be
+  taken and lost, are given in Ports and Registers, section Resets.
 * A fill returned after the reset for a request made before it finds no valid
   window, or no pending slot for its line, and is dropped and counted.
 
@@ -667,10 +757,11 @@ hold check because they are asynchronous.
 Floorplan
 =========
 
-The outline is a rectangle 1.2 times as wide as tall, sized for a starting
-utilization of 56% (cells, taps and macros over the core). The core is
-185.328 um by 154.44 um (3,432 sites by 572 rows), and the die adds 2.16 um on
-every side.
+The outline is a rectangle 1.2 times as wide as tall, sized from the
+synthesized netlist for a starting utilization of 56% (cells, taps and macros
+over the core). As placed, the core is 189.92 um by 158.22 um (3,517 sites by
+586 rows), 55.9% utilized at the floorplan, and the die adds 1.08 um on every
+side (192.08 um by 160.38 um).
 
 ::
 
@@ -694,38 +785,57 @@ steering accept in the centre. Slots then spread along the south band to the
 queues, whose outputs leave through the south edge below them.
 
 =======  =========================  ==============  =========================
-group    contents                   size (um)       place (lower-left, core)
+group    contents                   size (um)       place (lower-left, die)
 =======  =========================  ==============  =========================
-FB0      4 ``fakeram7_128x64``      46.40 x 45.36   (2.16, 106.92)
-FB1      4 ``fakeram7_128x64``      46.40 x 45.36   (136.73, 106.92)
-LS0      2 ``fakeregfile_128x64``   8.36 x 69.36    (2.16, 35.37)
-LS1      2 ``fakeregfile_128x64``   8.36 x 69.36    (174.80, 35.37)
+FB0      4 ``fakeram7_128x64``      46.42 x 43.20   (1.08, 116.10)
+FB1      4 ``fakeram7_128x64``      46.42 x 43.20   (144.56, 116.10)
+LS0      2 ``fakeregfile_128x64``   8.36 x 67.20    (1.08, 35.37)
+LS1      2 ``fakeregfile_128x64``   8.36 x 67.20    (182.63, 35.37)
 =======  =========================  ==============  =========================
 
-* Each fetch-buffer group is a 2 by 2 block of macros at the north edge. The
-  pins of both macro types lie on one edge in M4, so the west column is
-  mirrored about the vertical axis and the two columns face each other across
-  a 12.96 um channel that holds the rotate and R2. The two rows stand 2.16 um
-  apart.
+* Each fetch-buffer group is a 2 by 2 block of macros in a north corner,
+  against the core's north and side edges. The pins of both macro types lie
+  on one edge in M4, so the west column is mirrored about the vertical axis
+  and the two columns face each other across a 12.98 um channel that holds
+  the rotate and R2. The two rows abut.
 * The literal-store macros stand one above the other at the west and east ends
   of the middle band, reaching down into the ends of the south band, with
   their pins facing the decode logic (LS0 mirrored).
-* The queues and their write-port registers fill the south band, about 44 um
-  tall, with each queue above its own output pins.
-* Every macro has a 1.08 um halo and sits on the placement grid. The strips
-  between macros and the core edge are blocked for placement, because rows
-  that short get no tap cells. The macros' clock pins join the register tree
-  after clock tree synthesis.
+* The queues and their write-port registers fill the south band, with each
+  queue above its own output pins.
+* Every macro has a 1.08 um halo and sits on the placement grid, against the
+  core edge, so no short rows are left between a macro and the edge. The
+  macros' clock pins join the register tree after clock tree synthesis.
 * North and south pins use M5, east and west pins M4.
 * Signals route on M1 to M7, and M8 and M9 carry power only. One in three M7
   tracks over the whole outline is blocked for the top's writeback buses
   before the power grid is built. No clock rule widens M7 wires.
 
+The reserved M7 tracks are one phase of every three on the 0.064 um M7
+pitch. Of the 3,001 M7 tracks over the outline, 1,001 are blocked.
+
 The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps
-with the block's supply pins on M9. M6 and M8 both run horizontally, so M8
-straps lie over M6 straps of the same net and join them through single-cut
-V6 and V7 stacks placed on the block's own M7 tracks. Wider M7 pads would
-break the spacing to the reserved tracks.
+with the block's supply pins on M9.
+
+=====  ===========  ========  ===================  ==========================
+layer  direction    width     pitch of one net     place
+=====  ===========  ========  ===================  ==========================
+M1 M2  horizontal   0.018 um  every row            cell rails
+M5     vertical     0.12 um   5.376 um (84 M7      centred between the two
+                              tracks)              block M7 tracks of a set
+M6     horizontal   0.288 um  5.4 um               offset 0.513 um
+M8     horizontal   1.6 um    10.8 um              midway between M6 straps
+M9     vertical     1.6 um    10.8 um              supply pins
+=====  ===========  ========  ===================  ==========================
+
+M6 and M8 both run horizontally, and the grid generator cannot join two
+parallel layers, nor place a stack whose M6 landing would meet an M6 strap.
+Each M8 strap therefore lies midway between two M6 straps and joins the M5
+straps it crosses through single-cut V5, V6 and V7 stacks. Each M5 strap is
+centred between two of the block's own M7 tracks, so the stacks stand on
+those tracks and stay clear of the reserved one. Wider M7 pads would break
+the spacing to the reserved tracks. M6 joins M5 at their crossings, and the
+macros' M4 supply pins join the M5 straps that cross them.
 
 
 Sizes and margins
@@ -735,14 +845,16 @@ Outline
 -------
 
 The macro area is 8 x 16.72 x 21.6 = 2,889 um2 of fetch buffer plus
-4 x 8.36 x 33.6 = 1,124 um2 of literal store, 4,013 um2 in all. The cell area
-is planned at 12,000 um2, taps included (see the flop estimate below). At 56%
-utilization the core needs (12,000 + 4,013) / 0.56 = 28,595 um2, which at
-1.2:1 is 185.2 um by 154.4 um. Rounded to whole sites and rows this gives
-185.328 um by 154.44 um, 28,622 um2 and 55.9% utilization. Every 1,000 um2
-of cell area above the plan raises the utilization by 3.5 points on this
-outline. The first synthesis replaces the estimate, and the outline is
-recomputed at 56% before it is frozen.
+4 x 8.36 x 33.6 = 1,124 um2 of literal store, 4,013 um2 in all.
+
+The plan's first estimate of 12,000 um2 of cells gave a core of about 185 um
+by 154 um. The floorplan script replaces it with the synthesized netlist's
+area, which at ``QUEUE_DEPTH`` 17 is 12,690 um2 of cells, with every flop
+counted at the size of the scan flop that replaces it. With about 130 um2
+allowed for tap cells, the core needs (12,690 + 4,013 + 130) / 0.56 =
+30,059 um2. At 1.2:1, rounded to whole sites and rows, this gives 189.92 um
+by 158.22 um (30,049 um2) and 55.9% utilization at the floorplan.
+Placement's buffering and resizing bring it to 58.5%.
 
 Pins
 ----
@@ -759,8 +871,8 @@ west   ``s_axi_`` (106), clocks, resets,    143     M4     27.5 um
 =====  ===================================  ======  =====  ==============
 
 Pins are placed every fourth track (0.192 um). The north pins fit in the
-88 um between the two fetch-buffer groups, and every other edge has more than
-twice the length it needs.
+95 um between the halos of the two fetch-buffer groups, and every other edge
+has more than twice the length it needs.
 
 Timing budget
 -------------
@@ -796,9 +908,6 @@ flop's clock to output and any hold buffers.
    * - accept to R2 to R4 clock-gate enables
      - 30 + 50 (ICG setup) + 15, 73, gated branch about 80
      - 667 ps
-   * - accept to S0 reselection at the macro address
-     - as S0 select
-     - 638 ps
    * - ``axi_clk`` to ``core_clk`` and back
      - 55 + 24 + 15, 73, one ``core_clk`` period
      - 744 ps
@@ -812,8 +921,11 @@ R2 and the macro output slew. The macros need 55 ps of hold at every corner
 (an estimate), which about four hold buffers on each input give at the fast
 corner and which costs about 100 ps at the slow one. The accept is the
 tightest path in the design. From R4 and the free flags it must settle the fit
-of six queues, the priority, and reach both fetch-buffer groups about 120 um
-away, within 638 ps.
+of six queues, the priority, and reach the R2 clock gates of both fetch-buffer
+groups about 120 um away, within 667 ps. The S0 selection depends on
+registered state only, so neither the accept nor the literal wait reaches
+the macro address pins. A trial placement at ``QUEUE_DEPTH`` 16 in which the
+arbiter reselected the held wave missed by 99 ps on that path.
 
 Port budgets
 ------------
@@ -836,8 +948,8 @@ interface           delay       input left      output left
 
 The redirect inputs therefore go straight into a register, ``redir_ready`` is
 a flop, and a queue's ready input only selects between holding and advancing
-its head register. Each valid and ready output passes one gate with the
-domain's reset after its register, which fits in every output budget.
+its head register. Every valid and ready output comes straight from its flop,
+which the synchronous reset clears.
 
 IR drop
 -------
@@ -845,34 +957,38 @@ IR drop
 The block is one level, so it takes the whole limit of 3% on VDD and on VSS.
 Sign-off computes the drop at the typical corner (0.7 V), where 3% is 21 mV.
 The grid is planned for 60 mW, an estimate until the workload's power is
-measured, of which 18 mW is the 12 macros at 1.5 mW each, so each net carries about 86 mA over 28,600 um2 (about 3 uA/um2).
+measured, of which 18 mW is the 12 macros at 1.5 mW each, so each net
+carries about 86 mA over 30,000 um2 (about 2.9 uA/um2).
 
 ===========================================  ===========
 part of the grid                             allotment
 ===========================================  ===========
 M9 pins and M8 straps                        4 mV
-V7 and V6 stacks from M8 to M6               4 mV
-M6 and M5 straps                             5 mV
+V7, V6 and V5 stacks from M8 to M5           4 mV
+M5 and M6 straps                             5 mV
 M5 to M2 stacks, M2 and M1 rails             5 mV
 margin                                       3 mV
 ===========================================  ===========
 
-With one M8 strap over each M6 strap of a net (4.32 um pitch, 35 straps per
-net) and a V6/V7 stack every 1.92 um along it, each net has about 3,300
-stacks of about 16 ohm, so the stacks drop under 1 mV. The rails are fed from
-M5 every 2.16 um and carry a few microamperes between feeds. The expected
-total is well under 0.5% of the supply, and the largest share is near the
-fetch-buffer groups, where 6 mW of macros stand in each corner.
+Each net has 15 M8 straps and 35 M5 straps, and a single-cut stack at each
+crossing of the same net, about 520 stacks per net. At about 8 ohm a cut
+(24 ohm a stack) and 86 mA, the stacks drop about 4 mV on average, the whole
+of their allotment, and more near the fetch-buffer groups, where 6 mW of
+macros stand in each corner. The stacks are therefore the largest share of
+the drop and the part of the grid to watch at sign-off, with the 3 mV margin
+behind them. The rails are fed from M5 every 5.38 um and carry a few
+microamperes between feeds. These figures are estimates, and the drop has not
+been computed on the placed grid yet.
 
-Flop and instance estimate
---------------------------
+Flops and instances
+-------------------
 
-At ``QUEUE_DEPTH`` 24:
+The estimate at ``QUEUE_DEPTH`` 17:
 
 ==========================================================  ========
 register group                                              flops
 ==========================================================  ========
-queue entries (6 x 24 x 64) and queue control               9,410
+queue entries (6 x 17 x 64) and queue control               6,720
 per-wave fetch state (32 x 119)                             3,810
 pending redirects (32 x 48)                                 1,540
 decode R3, R4, allocation and literal write, both ports     1,570
@@ -882,16 +998,35 @@ fetch buffer R1 and R2, both ports                          730
 fill input and write stage, request register                650
 control registers, both sides                               840
 redirect intake, arbiter credits and pointers               300
-total                                                       about 20,900
+total                                                       about 18,200
 ==========================================================  ========
 
 The per-wave state is the PC (45), state (2), top (43), window valid (1),
-present, pending and error bits (24), epoch (3) and wait-next (1). At
-0.3645 um2 for an SDFHx1, the flops take about 7,600 um2. About 50,000 logic
-cells at some 0.07 um2 and 14,000 hold, port and tree buffers add about
-4,400 um2, which gives the 12,000 um2 of the outline and about 85,000 placed
-instances. The queue entries are half the flops and set the size, so
-``QUEUE_DEPTH`` is the parameter that the first synthesis adjusts.
+present, pending and error bits (24), epoch (3) and wait-next (1). The
+queue entries are the largest group and grow by 384 flops and about 1,000
+cells for each step of ``QUEUE_DEPTH``, so it is the parameter that sets the
+size.
+
+The first synthesis at the planned depth of 24 gave 82,716 cells (21,427
+registers), against an estimate of 72,000, mainly because fetch control
+alone is about 31,000 cells. Synthesis and placement at several depths then
+set ``QUEUE_DEPTH`` to the value nearest 85,000 placed instances. The run
+records (Setting QUEUE_DEPTH) hold the survey.
+
+==============  ==================  ==========  ==================
+QUEUE_DEPTH     synthesized cells   registers   placed instances
+==============  ==================  ==========  ==================
+16              75,344              18,355      83,132
+17              75,214              18,739      84,316
+18              77,507              19,123      86,597
+24              82,716              21,427      92,922
+==============  ==================  ==========  ==================
+
+Depth 17 is 684 instances below 85,000 and depth 18 is 1,597 above it. At
+depth 17 the placed design has 84,316 instances (61,795 RVT, 22,521 LVT,
+taps counted apart) and 3,438 tap cells, and its flops take about 6,800 um2
+as SDFHx1. The clock tree and hold repair have not been run and will add
+instances.
 
 Vt mix
 ------
@@ -901,3 +1036,5 @@ and their input selection, the pending redirects, the per-wave state, the
 control registers and the hold buffers need no LVT, and they alone are about
 40% of the instances, against the floor of 30% RVT (clock and hold buffers
 included, tap and filler cells counted apart). No SLVT cell is used anywhere.
+The placed design at ``QUEUE_DEPTH`` 17 is 73.3% RVT, before the clock tree
+and hold repair.

@@ -124,7 +124,7 @@ Each run is selected with ``+test=NAME``.
        cycle after it, configuration kept. An AXI reset at each of 16 cycles
        into a write to a weight or threshold, leaving the old or the new
        value and nothing else.
-     - resets, second review case 4
+     - resets, R14
    * - stalls
      - Random loops on all waves, queue stalls of 1 to 20 cycles on every
        queue, fills out of order with latencies of 2 to 30, request, literal
@@ -154,20 +154,20 @@ Each run is selected with ``+test=NAME``.
        window. Relaunch at an address still in the window after the program
        changed, expecting the new code. A fill error, then a relaunch that
        must not fault.
-     - R5, second review case 2
+     - R5, R12
    * - fills
      - Bundles of every length at every word offset with fills out of order.
        A bundle straddling into a line that arrives 0 to 7 cycles late, and
        the same while the port is held, with fresh code each time so that
        stale words would show. Three stale fills of the same lines with an
        older epoch after the program changed, counted in DROPPED.
-     - R3, second review case 1, R7
+     - R3, R11, R7
    * - literals
      - Every literal read in the first cycle its slot is seen, with entries
        reused at once, under random queue stalls. Pointer 0 read every cycle
        while later bundles of the same wave write pointers 1 to 3 of the
        same row, on both ports with varied timing.
-     - R4, second review case 3
+     - R4, R13
    * - faults
      - Each malformed template (code 7, gap, literal on an empty slot, no
        slot, three slots for one queue, nine parcels, four slots for one
