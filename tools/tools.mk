@@ -22,3 +22,10 @@ SEED ?= 1
 sim:
 	$(SIM) $(STDCELL_MODELS) models/*.v $(RTL_FILES) tb/ifu_ref_model.sv tb/grimsby_ifu_tb.sv \
 	  --top grimsby_ifu_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952
+
+# sign-off support checks
+# $(call simulate,TOP,FILES AND PLUSARGS); netlists run from X without delays
+EQUIV = tools/equiv.sh
+EQUIV_STAGES = $(BUILD_DIR)/synth/stages
+simulate = $(SIM) --threads 4 --top $(1) --seed 1 $(2)
+simulate_netlist = $(SIM) --threads 4 -nospecify --top $(1) --seed 1 $(2)
