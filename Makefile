@@ -52,3 +52,122 @@ clean:
 # layout pictures for the run records, reduced to small committed PNGs
 runs/layout.png: $(BUILD_DIR)/$(DESIGN).png
 	convert $< -resize 600x -colors 64 $@
+
+# sign-off support checks
+# Each check reads the flow's results as they are and never starts the flow. It
+# prints one PASS or FAIL line, and its log goes to the checks folder.
+
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK = scripts/run_check.sh
+FINAL = $(BUILD_DIR)/6_final
+SCAN_REPORT = $(BUILD_DIR)/4_place_scan_chains.rpt
+VT_STAGES = 4_place 5_cts 6_route 6_final
+
+NLDM = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE,\
+  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(NLDM)/fakeram7_128x64.lib $(NLDM)/fakeregfile_128x64.lib
+
+KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+LVT_CELL_MODELS = $(CHECKS_DIR)/cells/lvt_cells.v
+NETLIST_MODELS = $(KIT_CELL_MODELS) $(LVT_CELL_MODELS) $(wildcard models/*.v)
+
+.PHONY: checks equiv equiv-bad scan-chains scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad \
+  clock-report clock-report-slow clock-report-fast vt-all gds-vt check-routed
+
+checks: equiv scan-sim xcheck clock-report vt-all check-routed
+
+# The kit has models of its RVT cells only. The LVT cells behave alike, so their
+# models are the RVT ones renamed, less the primitives that the RVT files define.
+$(LVT_CELL_MODELS): $(KIT_CELL_MODELS)
+	mkdir -p $(dir $@)
+	awk '/^[ \t]*primitive /{skip = 1} !skip {print} /^[ \t]*endprimitive/{skip = 0}' $^ \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+
+# equivalence of the final netlist with the RTL, scan_en low and scan_out left out
+EQUIV_ENV = env EQUIV_LIBERTY="$(SLOW_LIBERTY)" EQUIV_STAGES=$(EQUIV_STAGES)
+
+equiv:
+	@$(CHECK) equiv $(CHECKS_DIR)/equiv.log --need $(FINAL).v --need $(EQUIV_STAGES) -- \
+	  $(EQUIV_ENV) $(EQUIV) $(FINAL).v $(CHECKS_DIR)/equiv
+
+# The inverter between the s_axi_bvalid register and its port, which also feeds
+# that register's next state, made a buffer must be found.
+equiv-bad:
+	@mkdir -p $(CHECKS_DIR)/equiv_bad
+	@python3 scripts/change_gate.py $(FINAL).v s_axi_bvalid $(CHECKS_DIR)/equiv_bad/changed.v
+	@! cmp -s $(FINAL).v $(CHECKS_DIR)/equiv_bad/changed.v
+	@$(CHECK) equiv-bad $(CHECKS_DIR)/equiv_bad.log --status 1 --need $(FINAL).v -- \
+	  $(EQUIV_ENV) $(EQUIV) $(CHECKS_DIR)/equiv_bad/changed.v $(CHECKS_DIR)/equiv_bad
+
+# scan chains of the final layout against the stitch report, then a shift through each
+scan-chains:
+	@$(CHECK) scan-chains $(CHECKS_DIR)/scan_chains.log --need $(FINAL).def --need $(SCAN_REPORT) \
+	  --expect "the report matches" -- \
+	  env CHAIN_DESIGN=$(FINAL).def CHAIN_REPORT=$(SCAN_REPORT) $(OPENROAD) scripts/scan_chain_match.tcl
+
+scan-sim: scan-chains $(LVT_CELL_MODELS)
+	@$(CHECK) scan-sim $(CHECKS_DIR)/scan_sim.log --need $(FINAL).v --need $(SCAN_REPORT) \
+	  --expect "scan shift: all 16 chains pass" -- \
+	  $(call simulate_netlist,scan_shift_sim,scripts/scan_shift_sim.v $(FINAL).v $(NETLIST_MODELS) +chains=$(SCAN_REPORT))
+
+# chain 0 one flop longer in the report must fail
+scan-sim-bad: $(LVT_CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	@awk '$$1 == "0" {$$3 = $$3 + 1} {print}' $(SCAN_REPORT) > $(CHECKS_DIR)/scan_bad/chains.rpt
+	@! cmp -s $(SCAN_REPORT) $(CHECKS_DIR)/scan_bad/chains.rpt
+	@$(CHECK) scan-sim-bad $(CHECKS_DIR)/scan_sim_bad.log --status nonzero --need $(FINAL).v \
+	  --expect "1 chains fail" -- \
+	  $(call simulate_netlist,scan_shift_sim,scripts/scan_shift_sim.v $(FINAL).v $(NETLIST_MODELS) +chains=$(CHECKS_DIR)/scan_bad/chains.rpt)
+
+# control outputs known from reset on, on the RTL and the final netlist
+XCHECK_PASS = reset xcheck: no control output unknown
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@$(CHECK) xcheck-rtl $(CHECKS_DIR)/xcheck_rtl.log --expect "$(XCHECK_PASS)" -- \
+	  $(call simulate,reset_xcheck,$(STDCELL_MODELS) $(wildcard models/*.v) $(RTL_FILES) tb/reset_xcheck.sv)
+
+xcheck-netlist: $(LVT_CELL_MODELS)
+	@$(CHECK) xcheck-netlist $(CHECKS_DIR)/xcheck_netlist.log --need $(FINAL).v --expect "$(XCHECK_PASS)" -- \
+	  $(call simulate_netlist,reset_xcheck,$(FINAL).v $(NETLIST_MODELS) tb/reset_xcheck.sv)
+
+# s_axi_bvalid without its reset must be seen unknown
+xcheck-bad:
+	@mkdir -p $(CHECKS_DIR)/xcheck_bad
+	@sed '0,/^\( *\)s_axi_bvalid <= 1.b0;/s//\1s_axi_bvalid <= s_axi_bvalid;/' rtl/ifu_csr.v \
+	  > $(CHECKS_DIR)/xcheck_bad/ifu_csr.v
+	@! cmp -s rtl/ifu_csr.v $(CHECKS_DIR)/xcheck_bad/ifu_csr.v
+	@$(CHECK) xcheck-bad $(CHECKS_DIR)/xcheck_bad.log --status nonzero --expect "s_axi_bvalid is x" -- \
+	  $(call simulate,reset_xcheck,$(STDCELL_MODELS) $(wildcard models/*.v) \
+	  $(filter-out rtl/ifu_csr.v,$(RTL_FILES)) $(CHECKS_DIR)/xcheck_bad/ifu_csr.v tb/reset_xcheck.sv)
+
+# clock arrival and skew of the routed design, one session for each corner
+clock-report:
+	@$(MAKE) --no-print-directory -j 2 clock-report-slow clock-report-fast
+	@grep -h "^corner\|^clock report\|ps from the mean" $(CHECKS_DIR)/clock_slow.rpt $(CHECKS_DIR)/clock_fast.rpt
+
+clock-report-slow clock-report-fast: clock-report-%:
+	@rm -f $(CHECKS_DIR)/clock_$*.rpt
+	@$(CHECK) clock-report-$* $(CHECKS_DIR)/clock_$*.log --need $(FINAL).def --need $(FINAL)_$*.spef \
+	  --expect "clock report: corner $* written" -- \
+	  env CLOCK_CORNER=$* CLOCK_DESIGN=$(FINAL).def CLOCK_SPEF=$(FINAL)_$*.spef CLOCK_REPORT=$(CHECKS_DIR)/clock_$*.rpt \
+	  $(OPENROAD) scripts/clock_report.tcl
+
+# threshold mix of every layout stage and of the GDS
+vt-all: $(addprefix vt-stage-,$(VT_STAGES)) gds-vt
+
+vt-stage-%:
+	@$(CHECK) vt-$* $(CHECKS_DIR)/vt_$*.log --need $(BUILD_DIR)/$*.def --expect "rvt share" -- \
+	  env VT_DESIGN=$(BUILD_DIR)/$*.def VT_STAGE=$* VT_REPORT=$(CHECKS_DIR)/vt_mix_$*.rpt $(OPENROAD) scripts/vt_mix.tcl
+
+gds-vt:
+	@$(CHECK) gds-vt $(CHECKS_DIR)/gds_vt.log --need $(FINAL).gds --expect "PASS, no SLVT cell" -- \
+	  python3 scripts/gds_no_slvt.py $(FINAL).gds
+
+# floorplan, reserved M7 tracks and routing layers on the routed design
+check-routed:
+	@$(CHECK) check-routed $(CHECKS_DIR)/check_routed.log --need $(FINAL).def --need $(BUILD_DIR)/2_floorplan.def -- \
+	  env CHECK_DESIGN=$(FINAL).def CHECK_FLOORPLAN=$(BUILD_DIR)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+	@grep "^PASS\|^FAIL" $(CHECKS_DIR)/check_routed.log

@@ -67,9 +67,3 @@ input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
-
