@@ -43,8 +43,9 @@ early: $(BUILD_DIR)/4_place.def
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-signoff:
+signoff: all
 	signoff run $(CONFIG)
+	$(MAKE) -k checks
 
 clean:
 	rm -rf build/*
