@@ -153,10 +153,49 @@ module grimsby_ifu #(
   wire [44:0]  wb_pc_1;
   wire         wb_wait_next_1;
 
+  // port handshakes held off while the logic behind them is in reset
+  wire         ic_req_valid_q;
+  wire         ic_fill_ready_q;
+  wire         redir_ready_q;
+  wire         q_valu0_valid_q;
+  wire         q_valu1_valid_q;
+  wire         q_sfu_valid_q;
+  wire         q_tex_valid_q;
+  wire         q_salu_valid_q;
+  wire         q_exp_valid_q;
+  wire         lit0_req_ready_q;
+  wire         lit0_resp_valid_q;
+  wire         lit1_req_ready_q;
+  wire         lit1_resp_valid_q;
+  wire         s_axi_awready_q;
+  wire         s_axi_wready_q;
+  wire         s_axi_arready_q;
+  wire         s_axi_bvalid_q;
+  wire         s_axi_rvalid_q;
+
+  assign ic_req_valid = ic_req_valid_q & ~core_rst;
+  assign ic_fill_ready = ic_fill_ready_q & ~core_rst;
+  assign redir_ready = redir_ready_q & ~core_rst;
+  assign q_valu0_valid = q_valu0_valid_q & ~core_rst;
+  assign q_valu1_valid = q_valu1_valid_q & ~core_rst;
+  assign q_sfu_valid = q_sfu_valid_q & ~core_rst;
+  assign q_tex_valid = q_tex_valid_q & ~core_rst;
+  assign q_salu_valid = q_salu_valid_q & ~core_rst;
+  assign q_exp_valid = q_exp_valid_q & ~core_rst;
+  assign lit0_req_ready = lit0_req_ready_q & ~core_rst;
+  assign lit0_resp_valid = lit0_resp_valid_q & ~core_rst;
+  assign lit1_req_ready = lit1_req_ready_q & ~core_rst;
+  assign lit1_resp_valid = lit1_resp_valid_q & ~core_rst;
+  assign s_axi_awready = s_axi_awready_q & ~axi_rst & ~core_rst;
+  assign s_axi_wready = s_axi_wready_q & ~axi_rst & ~core_rst;
+  assign s_axi_arready = s_axi_arready_q & ~axi_rst & ~core_rst;
+  assign s_axi_bvalid = s_axi_bvalid_q & ~axi_rst;
+  assign s_axi_rvalid = s_axi_rvalid_q & ~axi_rst;
+
   ifu_fetch_ctrl u_fetch_ctrl (
     .clk            (core_clk),
     .rst            (core_rst),
-    .ic_req_valid   (ic_req_valid),
+    .ic_req_valid   (ic_req_valid_q),
     .ic_req_addr    (ic_req_addr),
     .ic_req_tag     (ic_req_tag),
     .ic_req_ready   (ic_req_ready),
@@ -165,12 +204,12 @@ module grimsby_ifu #(
     .ic_fill_tag    (ic_fill_tag),
     .ic_fill_data   (ic_fill_data),
     .ic_fill_error  (ic_fill_error),
-    .ic_fill_ready  (ic_fill_ready),
+    .ic_fill_ready  (ic_fill_ready_q),
     .redir_valid    (redir_valid),
     .redir_wave     (redir_wave),
     .redir_pc       (redir_pc),
     .redir_kind     (redir_kind),
-    .redir_ready    (redir_ready),
+    .redir_ready    (redir_ready_q),
     .wave_ready_0   (wave_ready_0),
     .wave_ready_1   (wave_ready_1),
     .pc_0           (pc_0),
@@ -472,8 +511,8 @@ module grimsby_ifu #(
     .lit_req_wave    (lit0_req_wave),
     .lit_req_ptr     (lit0_req_ptr),
     .lit_req_release (lit0_req_release),
-    .lit_req_ready   (lit0_req_ready),
-    .lit_resp_valid  (lit0_resp_valid),
+    .lit_req_ready   (lit0_req_ready_q),
+    .lit_resp_valid  (lit0_resp_valid_q),
     .lit_resp_data   (lit0_resp_data),
     .lit_resp_ready  (lit0_resp_ready)
   );
@@ -495,8 +534,8 @@ module grimsby_ifu #(
     .lit_req_wave    (lit1_req_wave),
     .lit_req_ptr     (lit1_req_ptr),
     .lit_req_release (lit1_req_release),
-    .lit_req_ready   (lit1_req_ready),
-    .lit_resp_valid  (lit1_resp_valid),
+    .lit_req_ready   (lit1_req_ready_q),
+    .lit_resp_valid  (lit1_resp_valid_q),
     .lit_resp_data   (lit1_resp_data),
     .lit_resp_ready  (lit1_resp_ready)
   );
@@ -547,7 +586,7 @@ module grimsby_ifu #(
     .free1     (free1[0]),
     .free2     (free2[0]),
     .at_thresh (at_thresh[0]),
-    .q_valid   (q_valu0_valid),
+    .q_valid   (q_valu0_valid_q),
     .q_data    (q_valu0_data),
     .q_ready   (q_valu0_ready)
   );
@@ -565,7 +604,7 @@ module grimsby_ifu #(
     .free1     (free1[1]),
     .free2     (free2[1]),
     .at_thresh (at_thresh[1]),
-    .q_valid   (q_valu1_valid),
+    .q_valid   (q_valu1_valid_q),
     .q_data    (q_valu1_data),
     .q_ready   (q_valu1_ready)
   );
@@ -583,7 +622,7 @@ module grimsby_ifu #(
     .free1     (free1[2]),
     .free2     (free2[2]),
     .at_thresh (at_thresh[2]),
-    .q_valid   (q_sfu_valid),
+    .q_valid   (q_sfu_valid_q),
     .q_data    (q_sfu_data),
     .q_ready   (q_sfu_ready)
   );
@@ -601,7 +640,7 @@ module grimsby_ifu #(
     .free1     (free1[3]),
     .free2     (free2[3]),
     .at_thresh (at_thresh[3]),
-    .q_valid   (q_tex_valid),
+    .q_valid   (q_tex_valid_q),
     .q_data    (q_tex_data),
     .q_ready   (q_tex_ready)
   );
@@ -619,7 +658,7 @@ module grimsby_ifu #(
     .free1     (free1[4]),
     .free2     (free2[4]),
     .at_thresh (at_thresh[4]),
-    .q_valid   (q_salu_valid),
+    .q_valid   (q_salu_valid_q),
     .q_data    (q_salu_data),
     .q_ready   (q_salu_ready)
   );
@@ -637,7 +676,7 @@ module grimsby_ifu #(
     .free1     (free1[5]),
     .free2     (free2[5]),
     .at_thresh (at_thresh[5]),
-    .q_valid   (q_exp_valid),
+    .q_valid   (q_exp_valid_q),
     .q_data    (q_exp_data),
     .q_ready   (q_exp_ready)
   );
@@ -651,19 +690,19 @@ module grimsby_ifu #(
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
+    .s_axi_awready (s_axi_awready_q),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
+    .s_axi_wready  (s_axi_wready_q),
     .s_axi_wdata   (s_axi_wdata),
     .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bvalid  (s_axi_bvalid_q),
     .s_axi_bready  (s_axi_bready),
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
+    .s_axi_arready (s_axi_arready_q),
     .s_axi_araddr  (s_axi_araddr),
-    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rvalid  (s_axi_rvalid_q),
     .s_axi_rready  (s_axi_rready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
