@@ -153,7 +153,9 @@ module grimsby_ifu #(
   wire [44:0]  wb_pc_1;
   wire         wb_wait_next_1;
 
-  // port handshakes held off while the logic behind them is in reset
+  // port handshakes held off while the logic behind them is in reset. the AXI readies see
+  // the core reset only through the slave's own registered copy, because a core_clk edge
+  // falls in the middle of an axi_clk cycle and leaves the direct path no time
   wire         ic_req_valid_q;
   wire         ic_fill_ready_q;
   wire         redir_ready_q;
@@ -186,9 +188,9 @@ module grimsby_ifu #(
   assign lit0_resp_valid = lit0_resp_valid_q & ~core_rst;
   assign lit1_req_ready = lit1_req_ready_q & ~core_rst;
   assign lit1_resp_valid = lit1_resp_valid_q & ~core_rst;
-  assign s_axi_awready = s_axi_awready_q & ~axi_rst & ~core_rst;
-  assign s_axi_wready = s_axi_wready_q & ~axi_rst & ~core_rst;
-  assign s_axi_arready = s_axi_arready_q & ~axi_rst & ~core_rst;
+  assign s_axi_awready = s_axi_awready_q & ~axi_rst;
+  assign s_axi_wready = s_axi_wready_q & ~axi_rst;
+  assign s_axi_arready = s_axi_arready_q & ~axi_rst;
   assign s_axi_bvalid = s_axi_bvalid_q & ~axi_rst;
   assign s_axi_rvalid = s_axi_rvalid_q & ~axi_rst;
 
