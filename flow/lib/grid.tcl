@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # strap's centre
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch [expr {28 * 3 * $m7_pitch}]
+set m5_pitch [expr {14 * 3 * $m7_pitch}]
 set own_pair [expr {$m7_offset + ($m7_reserved_phase + 1.5) * $m7_pitch}]
 set first [expr {ceil(($core_x0 + 1.0 - $own_pair) / (3 * $m7_pitch))}]
 set m5_offset [expr {$own_pair + $first * 3 * $m7_pitch - $core_x0}]
@@ -37,10 +37,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 # upper straps
 # each M8 strap lies midway between two M6 straps, as pdngen refuses a stack whose M6
 # landing would meet an M6 strap
-set m8_width 1.6
-set m8_offset [expr {$m6_offset + $m6_pitch / 4}]
+set m8_width 1.0
+set m8_offset [expr {$m6_offset + $m6_pitch / 4 - $m8_width / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m6_pitch / 2 - $m8_width}] \
-  -pitch [expr {2 * $m6_pitch}] -offset $m8_offset
+  -pitch $m6_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
