@@ -3,10 +3,13 @@ design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+build = "build/grimsby_ifu"
+
 [files]
-synth = "build/grimsby_ifu/1_synth.v"
-def = "build/grimsby_ifu/6_final.def"
-gds = "build/grimsby_ifu/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
