@@ -205,9 +205,9 @@ its counterexample.
        launch or a new request took its slot at the end of f+1 or f+2, so
        the old line was marked present under the new line.
      - high
-     - The check refuses a wave cleared at the end of f+1, and a clear or a
-       request at the write edge leaves no present bit. A request at the end
-       of f+1 still lets the old line in, and is open.
+     - The check refuses a wave cleared at the end of f+1 and a slot that
+       the request of cycle f+1 takes, and a clear or a request at the write
+       edge leaves no present bit.
      - Pipeline model (``RECHECK_WRITE``). No directed bench case yet
    * - R19
      - Trial placement at ``QUEUE_DEPTH`` 16: the arbiter reselected the held
@@ -236,3 +236,24 @@ its counterexample.
      - ``faults`` and ``regs``: FAULT bits exactly the faulting waves, and
        write-1-to-clear with strobes. A clear during a held pipe is not
        tested directly
+   * - R22
+     - The whole sign-off run: static drop of 3.67% on VDD and 3.54% on VSS
+       with 1.5 mW at each macro, worst at the east literal store. The
+       macros reach M8 only through the single-cut stacks on the M5 straps
+       that cross them.
+     - high
+     - M5 straps at twice the density and M8 straps at one per M6 pitch and
+       net, four times the stacks.
+     - Sign-off ``ir``: 1.63% on the same layout (run records, IR drop)
+   * - R23
+     - A reading of the port flops against the reset rules: every
+       ready and valid output fell one edge after the synchronized reset
+       rose, so a fill, redirect or literal request taken at that edge went
+       into logic already in reset and was lost.
+     - high
+     - Every core valid and ready output is its flop ANDed with the inverted
+       synchronized core reset, and the AXI readies and responses with the
+       AXI reset. The core reset reaches the AXI readies through the slave's
+       registered copy, and an access taken in that one cycle gets SLVERR.
+     - ``core_reset`` and ``axi_reset``: reset monitor on every port, and an
+       access in the first cycle after each reset

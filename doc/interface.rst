@@ -310,9 +310,11 @@ from ``k+2`` to ``j+1``.
 
 Core domain, with ``k`` and ``j`` counted in ``core_clk`` edges:
 
-* Every core valid and ready output is a flop that the reset clears at edge
-  ``k+2``. It is 0 after that edge until edge ``j+2``, so the last transfer
-  before the reset can complete at edge ``k+2``.
+* Every core valid and ready output is its boundary flop ANDed with the
+  inverted synchronized reset. It is 0 after edge ``k+1`` until edge ``j+2``,
+  so no core port completes a transfer in a cycle in which the logic behind
+  it is in reset, and the last transfer before the reset completes at edge
+  ``k+1``.
 * After edge ``j+2``, ``ic_fill_ready``, ``redir_ready`` and both
   ``litP_req_ready`` are 1 and every request, queue and response valid is 0,
   so the first transfer after the reset can complete at edge ``j+3``.
@@ -322,10 +324,11 @@ Core domain, with ``k`` and ``j`` counted in ``core_clk`` edges:
 
 AXI domain, with ``k`` and ``j`` counted in ``axi_clk`` edges:
 
-* ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are cleared
-  at edge ``k+2``, the third ``axi_clk`` edge after ``axi_rst_n`` falls, and
-  stay 0 until edge ``j+2``. An access in progress is abandoned without a
-  response. A write that had already passed to the core side takes effect.
+* ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are their
+  flops ANDed with the inverted synchronized AXI reset. They are 0 after edge
+  ``k+1`` and stay 0 until edge ``j+2``. An access in progress is abandoned
+  without a response. A write that had already passed to the core side
+  takes effect.
 * After edge ``j+2`` the slave is idle and its readies are 1, provided the
   core domain is out of reset and the core side has finished any access it
   was given, so an access can be taken at edge ``j+3``.
@@ -340,20 +343,15 @@ after ``core_clk`` edge ``j+3``, which is the second or third ``axi_clk`` edge
 after the pin rises, so one or two ``axi_clk`` cycles after the core domain
 leaves reset.
 
-Known limitation
-----------------
+Core reset seen at the AXI port
+-------------------------------
 
-The ready outputs are flops cleared by the synchronous reset, so they fall
-one edge after the synchronized reset rises. At edge ``k+2`` a ready is still
-1 while the logic behind it already resets. A fill on ``ic_fill_``, a
-redirect on ``redir_`` or a literal request on ``litP_req_`` that completes
-its handshake at that edge is lost: the fill is neither written nor counted,
-the redirect is not applied, and the literal request gets no response. In the
-same way an AXI handshake on an address or write-data channel at
-``axi_clk`` edge ``k+2`` of an AXI reset is lost without a response. Transfers out of the block at
-edge ``k+2`` (a line request, a queue slot, a literal response) are delivered
-normally. A master that must not lose a transfer holds its valid low from the
-first edge at which it drives the reset until the reset ends.
+The AXI readies follow a core reset through the slave's registered copy of
+it, because a ``core_clk`` edge falls in the middle of an ``axi_clk`` cycle
+and a direct gate would leave the AXI output budget no time. An AXI access
+taken at the one ``axi_clk`` edge between the core domain entering reset and
+the readies falling is not lost: it completes with SLVERR and read data 0,
+and no register is written.
 
 
 Fixed latencies

@@ -821,10 +821,10 @@ with the block's supply pins on M9.
 layer  direction    width     pitch of one net     place
 =====  ===========  ========  ===================  ==========================
 M1 M2  horizontal   0.018 um  every row            cell rails
-M5     vertical     0.12 um   5.376 um (84 M7      centred between the two
+M5     vertical     0.12 um   2.688 um (42 M7      centred between the two
                               tracks)              block M7 tracks of a set
 M6     horizontal   0.288 um  5.4 um               offset 0.513 um
-M8     horizontal   1.6 um    10.8 um              midway between M6 straps
+M8     horizontal   1.0 um    5.4 um               midway between M6 straps
 M9     vertical     1.6 um    10.8 um              supply pins
 =====  ===========  ========  ===================  ==========================
 
@@ -948,8 +948,9 @@ interface           delay       input left      output left
 
 The redirect inputs therefore go straight into a register, ``redir_ready`` is
 a flop, and a queue's ready input only selects between holding and advancing
-its head register. Every valid and ready output comes straight from its flop,
-which the synchronous reset clears.
+its head register. Every valid and ready output is its flop ANDed with the
+inverted synchronized reset of its domain, so that no port completes a
+transfer while the logic behind it is in reset.
 
 IR drop
 -------
@@ -970,15 +971,15 @@ M5 to M2 stacks, M2 and M1 rails             5 mV
 margin                                       3 mV
 ===========================================  ===========
 
-Each net has 15 M8 straps and 35 M5 straps, and a single-cut stack at each
-crossing of the same net, about 520 stacks per net. At about 8 ohm a cut
-(24 ohm a stack) and 86 mA, the stacks drop about 4 mV on average, the whole
-of their allotment, and more near the fetch-buffer groups, where 6 mW of
-macros stand in each corner. The stacks are therefore the largest share of
-the drop and the part of the grid to watch at sign-off, with the 3 mV margin
-behind them. The rails are fed from M5 every 5.38 um and carry a few
-microamperes between feeds. These figures are estimates, and the drop has not
-been computed on the placed grid yet.
+Each net has 29 M8 straps and 70 M5 straps, and a single-cut stack at each
+crossing of the same net, about 2,000 stacks per net. The stacks are the
+largest share of the drop near the macros, whose supply pins reach M8 only
+through the stacks on the M5 straps that cross them. The first grid had half
+these straps in both layers and the whole sign-off run read 3.67% on VDD and
+3.54% on VSS, worst at the east literal store; the grid in the table read
+1.63% (11.4 mV) at 99 mW of workload power (65 mW of it in the macros, as
+their Liberty and the 1.5 mW allowance give it). Both figures rest on macro
+power that is an estimate. Run records, section IR drop, gives the runs.
 
 Flops and instances
 -------------------
