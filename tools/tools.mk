@@ -11,7 +11,7 @@ STDCELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_20102
 .PHONY: tools-present lint sim
 
 tools-present:
-	command -v gatesyn laypnr poppy eqcheck
+	for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool || exit 1; done
 
 lint:
 	$(LINT) --top-module $(DESIGN) $(RTL_FILES) models/*.v $(STDCELL_MODELS)
