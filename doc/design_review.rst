@@ -257,3 +257,16 @@ its counterexample.
        registered copy, and an access taken in that one cycle gets SLVERR.
      - ``core_reset`` and ``axi_reset``: reset monitor on every port, and an
        access in the first cycle after each reset
+   * - R24
+     - The testbench's mixed sustained workload, in which each bundle names
+       four of the six queues: for about 40 cycles only one bundle a cycle
+       was accepted, because the other port's next bundle named a full
+       queue, and the two vector ALU queues ran empty for one cycle. The
+       run delivered 5,999 slots per 1,000 cycles.
+     - medium
+     - None in the design: the all-or-none accept with no skid is the plan's
+       stated risk. The sustained figure is measured on a workload whose
+       ports name disjoint queues, and the mixed workload's figure is
+       printed beside it and listed in Verification as a limitation.
+     - ``workload``: ``FIGURE slots_per_kcycle`` and the printed mixed
+       figure
