@@ -3,16 +3,16 @@ include tools/tools.mk
 DESIGN = grimsby_ifu
 QUEUE_DEPTH ?= 17
 NUM_THREADS = 8
-PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD_DIR = build/$(DESIGN)
-FLOW_HOME = flow
+FLOW_ROOT = flow
 FLOW_DIR = flow/$(DESIGN)
 RTL_FILES ?= $(wildcard rtl/*.v)
 SDC_FILES = $(wildcard constraints/*.sdc)
 FLOW_LIB = flow/lib/load.tcl $(FLOW_DIR)/setup.tcl
 
-export DESIGN QUEUE_DEPTH NUM_THREADS PLATFORM_DIR BUILD_DIR FLOW_HOME FLOW_DIR RTL_FILES
+export DESIGN QUEUE_DEPTH NUM_THREADS PLATFORM_DIR BUILD_DIR FLOW_ROOT FLOW_DIR RTL_FILES
 
 .PHONY: synth floorplan grid place
 

@@ -1,4 +1,4 @@
-source $::env(FLOW_HOME)/lib/load.tcl
+source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 4_place
 prepare_timing
 estimate_parasitics -placement
@@ -22,5 +22,5 @@ check_placement
 
 save_stage 5_cts
 
-source $::env(FLOW_HOME)/lib/report.tcl
+source $::env(FLOW_ROOT)/lib/report.tcl
 report_stage 5_cts

@@ -1,8 +1,8 @@
 set ::clock_tree_built 1
-source $::env(FLOW_HOME)/lib/load.tcl
+source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 6_route
 prepare_timing
-source $::env(FLOW_HOME)/lib/report.tcl
+source $::env(FLOW_ROOT)/lib/report.tcl
 
 # database and netlist
 # both are written ahead of extraction, which drops the router's patches

@@ -1,4 +1,4 @@
-source $::env(FLOW_HOME)/lib/load.tcl
+source $::env(FLOW_ROOT)/lib/load.tcl
 
 read_verilog $build/1_synth.v
 link_design $design
@@ -14,7 +14,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # scan flops
 # the swap script replaces each flop by its scan twin in place
-source $::env(FLOW_HOME)/scan_swap.tcl
+source $::env(FLOW_ROOT)/scan_swap.tcl
 
 # utilization as placed: cells, taps and macros over the core
 set used 0

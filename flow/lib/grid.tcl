@@ -1,4 +1,4 @@
-source $::env(FLOW_HOME)/lib/load.tcl
+source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 2_floorplan
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

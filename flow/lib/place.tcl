@@ -1,4 +1,4 @@
-source $::env(FLOW_HOME)/lib/load.tcl
+source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 3_grid
 prepare_timing
 
@@ -7,7 +7,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # scan chains
 # the stitch script orders each chain by location, so it needs this first placement
 set ::env(SCAN_CHAIN_REPORT) $build/4_place_scan_chains.rpt
-source $::env(FLOW_HOME)/scan_stitch.tcl
+source $::env(FLOW_ROOT)/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

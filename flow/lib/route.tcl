@@ -1,10 +1,10 @@
 set ::clock_tree_built 1
-source $::env(FLOW_HOME)/lib/load.tcl
+source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 5_cts
 prepare_timing
 set_wire_rc -clock -layer $clock_wire_layer
 set_thread_count $route_threads
-source $::env(FLOW_HOME)/lib/report.tcl
+source $::env(FLOW_ROOT)/lib/report.tcl
 
 # global route
 # the reserved M7 tracks are obstructions from the floorplan, so the router leaves them free
