@@ -184,11 +184,14 @@ port                 dir  width  content
 ``s_axi_rresp``      out  2      00 OKAY, 10 SLVERR
 ===================  ===  =====  =========================================
 
-The slave serves one access at a time. When it is idle and both domains are
-out of reset, ``awready``, ``wready`` and ``arready`` are 1. The address and
-data of a write may be taken in either order or together, and the write is
-performed once both are in. While an access is in progress all three readies
-are 0. The response (``bvalid`` or ``rvalid``) rises within eight
+The slave holds one write address, one write data word and one read
+address, each in a register of its own. With both domains out of reset,
+``awready``, ``wready`` and ``arready`` are each 1 while their register is
+empty, and 0 from the handshake that fills it until the access's response
+handshake. The address and data of a write may be taken in either order or
+together, and the write is performed once both are in. A read may be taken
+while a write is in progress and the other way round. The core side performs
+one access at a time, a write first when both wait. The response (``bvalid`` or ``rvalid``) rises within eight
 ``axi_clk`` cycles of the access's last request handshake, and the slave is
 idle again within eight ``axi_clk`` cycles of the response handshake.
 

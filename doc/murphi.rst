@@ -112,8 +112,9 @@ the counterexample given under Counterexamples.
 4. The fill write at the end of f+2 takes place only when, after every other
    update at that edge, the slot is still pending for the fill's line with the
    fill's epoch. A window clear or a new request for that slot at the end of
-   f+1 or f+2 cancels the write, and the fill counts as dropped. Constant
-   ``RECHECK_WRITE`` in the pipeline model.
+   f+1 or f+2 cancels the write. A fill that the check in f+1 refuses counts
+   in DROPPED; one whose slot is taken at the write edge is not counted.
+   Constant ``RECHECK_WRITE`` in the pipeline model.
 5. After a bundle that ends on the last word of line top, the PC's line is
    top+1. This is not a window clear: the wave requests top+1 at once
    (top < line + 2) and is selectable when it arrives.

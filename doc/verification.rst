@@ -49,22 +49,27 @@ edge of core_clk, so a handshake is decided where both sides are stable.
    * - instruction cache
      - answers each line request with the image line as it stood at the
        request, after a latency drawn from a range, in or out of order; can
-       hold back requests and return them later as stale fills, delay one
-       line, mark lines as errored and stall ``ic_req_ready``
+       hold back requests, or the request for one line, and return them
+       later as stale fills at a chosen cycle, delay one line, mark lines as
+       errored and stall ``ic_req_ready``; logs every request with its tag
    * - scalar unit
      - resolves each branch slot when it reaches the salu head, following an
        action coded in the instruction (loop, taken, not taken, stop, hold);
-       sends redirects in order with optional gaps
+       sends redirects in order with optional gaps, or from a chosen cycle
    * - unit drains
      - one per queue, always ready, random stalls of 1 to 20 cycles, or held
-       by the run; a head that changes or falls without a pop is an error
+       by the run; a head that changes or falls without a pop is an error;
+       counts the cycles in which a ready drain finds its queue empty
    * - literal collectors
      - read each literal at the first cycle its slot is visible, with
        release, or without release and later with it; can hold all reads,
-       or read one pointer every cycle
+       or read one pointer every cycle; a response earlier than three cycles
+       after its request is an error
    * - AXI4-Lite master
      - one access at a time, address and data in either order, late
-       ``bready`` and ``rready``, and a write cut off by an AXI reset
+       ``bready`` and ``rready``, and a write cut off by an AXI reset; a
+       ready of a channel that has already been taken, high before the
+       response, is an error
    * - reset monitor
      - from the fifth cycle of a core reset every core ready and valid must
        be low, and from the tenth cycle of either reset the AXI ready signals
@@ -89,13 +94,19 @@ Each run is selected with ``+test=NAME``.
      - checks
      - covers
    * - workload
-     - Resident balanced loops on all 32 waves with six drains always ready.
-       Prints ``FIGURE slots_per_kcycle`` over a 2,000-cycle steady window and
-       requires no line request in it. Then two identical starts from a core
-       reset park all waves, release them together, and take one snapshot
-       each, 12 and 12 + QUEUE_DEPTH cycles after the release. The difference
-       of their SNAP_SLOTS sums over the difference of their SNAP_CYCLES gives
-       ``FIGURE burst_slots_per_kcycle``. This run gives the activity for power.
+     - Resident loops on all 32 waves with six drains always ready. Port 0's
+       waves name only valu0, sfu and salu, port 1's only valu1, tex and exp,
+       so the accept never couples the ports. Prints ``FIGURE
+       slots_per_kcycle`` over a 2,000-cycle steady window and requires no
+       line request in it. Then sfu and tex stall together for
+       QUEUE_DEPTH/2 cycles and no queue may run empty. The balanced mix
+       follows, with its rate printed as ``balanced mix: N slots per 1000
+       cycles``. Then two identical starts from a core reset park all waves,
+       release them together, and take one snapshot each, 12 and 12 +
+       QUEUE_DEPTH cycles after the release. The difference of their
+       SNAP_SLOTS sums over the difference of their SNAP_CYCLES gives
+       ``FIGURE burst_slots_per_kcycle``. This run gives the activity for
+       power.
      - throughput, R3 resident loops
    * - latency
      - A launch on an idle port on each port and at several word offsets.
@@ -106,9 +117,11 @@ Each run is selected with ``+test=NAME``.
      - Reset value of every register, unmapped and misaligned addresses
        answering SLVERR with data 0, every strobe pattern, threshold
        clamping, read-only writes ignored, address and data in either order,
-       DROPPED counting three stale fills, FAULT bits of four waves and
-       write-1-to-clear with strobes, STATUS for a queue at its threshold,
-       and SNAP_SLOTS and SNAP_CYCLES against the testbench's own counts.
+       each strobe pattern of each weight register between all-ones and
+       all-zeros data, DROPPED counting three stale fills, FAULT bits of four
+       waves and write-1-to-clear with strobes, STATUS for a queue at its
+       threshold, and SNAP_SLOTS and SNAP_CYCLES against the testbench's own
+       counts, SNAP_CYCLES also against the cycles since the core reset.
      - register map
    * - core_reset
      - Core reset alone under random traffic with a register read crossing
@@ -117,8 +130,10 @@ Each run is selected with ``+test=NAME``.
        configuration back to reset values. A reset with every queue stalled
        and the pipes held, then normal traffic. Three fills held across a
        core reset and a relaunch with the same tag, then returned and
-       counted in DROPPED.
-     - resets, R7, R8
+       counted in DROPPED. The fill of line 0x400 held across a core reset
+       and a relaunch at 0x1000 with the same tag and an unchanged image:
+       the old fill is written, the new one dropped, DROPPED reads 1.
+     - resets, R7, R8, model rule 3
    * - axi_reset
      - AXI reset alone with traffic running at full rate, a read in the first
        cycle after it, configuration kept. An AXI reset at each of 16 cycles
@@ -139,34 +154,52 @@ Each run is selected with ``+test=NAME``.
        order of the allocation rule and the next bundle held. Exactly three
        lines requested before the first fill, two loops of six lines needing
        no fill after their first pass. Stalls of QUEUE_DEPTH/2 cycles on tex
-       at two-thirds load with no slowdown of the port.
+       (8 at a depth of 17) at two-thirds load with no slowdown of the
+       port.
      - queue, literal and window limits, R3, R6
    * - arbitration
      - Port 0 asking for two valu0 entries and port 1 for one, every clock;
-       neither port waits more than 64 cycles for valu0. Weights 8 and 0 on
-       port 0: the heavy waves issue at least twice as much, and waves of
-       weight 0 still issue.
-     - R2, weights
+       neither port waits more than 64 cycles for valu0. A queue that only
+       one port names (tex, then sfu) stalled for 360 cycles: the other port
+       keeps one bundle per clock, the stalled port issues nothing, and it
+       returns to full rate within 300 cycles of the drain. Weights 8 and 0
+       on port 0: the heavy waves issue at least twice as much, and waves of
+       weight 0 still issue. Sixteen waves of weight 8 on each port, all
+       ready: 500 bundles in exact round-robin order.
+     - R2, accept, weights
    * - redirects
      - Stops, launches and taken redirects to running, parked and idle waves
        while both ports are held behind a full export queue; every redirect
        is taken within 8 cycles. A taken redirect inside and outside the
        window. Relaunch at an address still in the window after the program
        changed, expecting the new code. A fill error, then a relaunch that
-       must not fault.
-     - R5, R12
+       must not fault. The stale slot after a window clear (launch at
+       0x1000, taken to 0x2030, taken back to 0x2020) requests line 0x808
+       with the next epoch. A taken redirect to 0x0FFC after a launch at
+       0x1000 requests line 0x3FF with the next epoch and runs. For each
+       wave, a taken redirect waits while a full export queue holds the
+       branch in S4 and a redirect for another wave passes: a target below
+       the window runs after a new fetch, a target in the window requests
+       nothing.
+     - R5, R12, model rules 1 and 2
    * - fills
      - Bundles of every length at every word offset with fills out of order.
        A bundle straddling into a line that arrives 0 to 7 cycles late, and
        the same while the port is held, with fresh code each time so that
        stale words would show. Three stale fills of the same lines with an
-       older epoch after the program changed, counted in DROPPED.
-     - R3, R11, R7
+       older epoch after the program changed, counted in DROPPED. The fill of
+       line 0x408 handshaken from two cycles before to four after the
+       handshake of a launch to 0x1000 (slot 0 for both), and the fill of
+       0x408, skipped by a branch, from eight cycles before to two after the
+       request for 0x410 takes its slot. The real fills of 0x400 and 0x410
+       are late, so a stale present bit would deliver 0x408's words.
+     - R3, R11, R7, model rule 4
    * - literals
      - Every literal read in the first cycle its slot is seen, with entries
        reused at once, under random queue stalls. Pointer 0 read every cycle
        while later bundles of the same wave write pointers 1 to 3 of the
-       same row, on both ports with varied timing.
+       same row, on both ports with varied timing. In each case one read
+       must wait for the write. Every read of the run is compared.
      - R4, R13
    * - faults
      - Each malformed template (code 7, gap, literal on an empty slot, no
@@ -174,5 +207,30 @@ Each run is selected with ``+test=NAME``.
        queue) on both ports at every word offset, fill errors inside a run,
        in a straddling bundle and on a line never used, beside traffic on
        other waves. One fault slot each, FAULT bits exactly the faulting
-       waves, STATUS bit 6, relaunch of every faulted wave.
+       waves, STATUS bit 6, relaunch of every faulted wave. A FAULT bit
+       cleared while its fault slot waits behind a full salu queue stays
+       clear after the slot is delivered.
      - R8
+
+Known limitations
+-----------------
+
+The balanced mix, in which each four-slot bundle names four of the six
+queues, delivers a little under six slots per clock. Both ports have valid
+bundles all the time, but when one port's bundle names a full queue the
+all-or-none accept takes only the other port's, and for some tens of cycles
+the queues that the refused bundles also name are fed by one port alone.
+The two valu queues then run empty for a cycle now and then. This is the
+head-of-line blocking of the accept, and the run prints the rate without
+holding it to a limit.
+
+The split mix must still use salu on port 1, because the branch that closes
+a loop is a salu slot. Port 1's loops are seven bundles with the branch in
+the last, and port 0's loops give salu eight slots for every nine of valu0
+and of sfu, so every queue is offered exactly its drain at the rates that
+the queues allow. With the queues full, a stall of one unit leaves the
+port's other queues lower for good, so the ride-out check stalls one queue
+of each port once.
+
+The testbench predicts no literal pointer and no order between waves in a
+queue, except in the round-robin case, where every wave is ready.

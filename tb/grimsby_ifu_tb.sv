@@ -214,6 +214,9 @@ module grimsby_ifu_tb;
   longint port_gap_max [2];
   bit track_gap;
   longint queue_port_last [2];
+  longint starved [6];
+  bit log_order;
+  int order_log [2][$];
 
   // literal collector
   typedef struct {
@@ -224,6 +227,7 @@ module grimsby_ifu_tb;
     bit check;
     bit [31:0] value;
     longint not_before;
+    longint taken;
   } lit_request_t;
 
   // a handle per port, because Verilator mishandles queue methods called on an
@@ -248,6 +252,10 @@ module grimsby_ifu_tb;
   longint lit_reads [2];
   bit exact_pointer_on;
   int exact_pointer [$];
+  longint lit_compared;
+  longint lit_unchecked;
+  longint lit_late;
+  longint lit_on_time;
 
   // redirect driver
   typedef struct {
@@ -264,6 +272,8 @@ module grimsby_ifu_tb;
   redirect_t redir_todo [$];
   redirect_t redir_current;
   bit redir_presenting;
+  longint redir_not_before;
+  longint redir_cycle;
   int redir_gap_percent;
   longint redir_wait;
   longint redir_wait_max;
@@ -283,8 +293,17 @@ module grimsby_ifu_tb;
     longint due;
   } fill_t;
 
+  typedef struct {
+    longint at;
+    bit [42:0] addr;
+    bit [10:0] tag;
+  } request_t;
+
   fill_t fill_wait [$];
   fill_t fill_held [$];
+  request_t request_log [$];
+  bit hold_line [bit [42:0]];
+  longint fill_cycle [bit [42:0]];
   fill_t fill_current;
   bit fill_presenting;
   int fill_latency_min;
@@ -306,6 +325,7 @@ module grimsby_ifu_tb;
   int core_low;
   int core_high;
   int axi_low;
+  longint core_release;
 
   function automatic void agents_init();
     for (int q = 0; q < 6; q++) begin
@@ -317,6 +337,7 @@ module grimsby_ifu_tb;
       head_seen[q] = 0;
       head_data[q] = 0;
       pops[q] = 0;
+      starved[q] = 0;
     end
     pops_all = 0;
     for (int w = 0; w < 32; w++) begin
@@ -341,6 +362,9 @@ module grimsby_ifu_tb;
       queue_port_last[p] = 0;
     end
     track_gap = 0;
+    log_order = 0;
+    order_log[0].delete();
+    order_log[1].delete();
     lit_delay_max = 0;
     lit_resp_percent = 100;
     keep_mask = 0;
@@ -349,8 +373,14 @@ module grimsby_ifu_tb;
     hammer_port = 0;
     exact_pointer_on = 0;
     exact_pointer.delete();
+    lit_compared = 0;
+    lit_unchecked = 0;
+    lit_late = 0;
+    lit_on_time = 0;
     redir_todo.delete();
     redir_presenting = 0;
+    redir_not_before = 0;
+    redir_cycle = -1;
     redir_gap_percent = 0;
     redir_wait = 0;
     redir_wait_max = 0;
@@ -361,6 +391,9 @@ module grimsby_ifu_tb;
     faults_allowed = 0;
     fill_wait.delete();
     fill_held.delete();
+    request_log.delete();
+    hold_line.delete();
+    fill_cycle.delete();
     fill_presenting = 0;
     fill_latency_min = 4;
     fill_latency_max = 4;
@@ -539,14 +572,20 @@ module grimsby_ifu_tb;
           pops[q]++;
           pops_all++;
           port_pops[q][w / 16]++;
+          if (log_order && q < 2)
+            order_log[q].push_back(w);
           if (track_gap && q == 0) begin
             if (queue_port_last[w / 16] != 0 && cycle - queue_port_last[w / 16] > port_gap_max[w / 16])
               port_gap_max[w / 16] = cycle - queue_port_last[w / 16];
             queue_port_last[w / 16] = cycle;
           end
         end
-      end else if (head_seen[q])
-        error($sformatf("%s valid fell without a pop", queue_name(q)));
+      end else begin
+        if (head_seen[q])
+          error($sformatf("%s valid fell without a pop", queue_name(q)));
+        if (q_ready[q])
+          starved[q]++;
+      end
     end
   endtask
 
@@ -564,9 +603,20 @@ module grimsby_ifu_tb;
         else begin
           lit_request_t r = flight.items.pop_front();
           bit [63:0] want = {{32{r.value[31]}}, r.value};
-          if (r.check && lit_resp_data[p] !== want)
-            error($sformatf("lit%0d wave %0d pointer %0d: read %016h, expected %016h", p, r.wave, r.ptr,
-                            lit_resp_data[p], want));
+          if (r.check) begin
+            lit_compared++;
+            if (lit_resp_data[p] !== want)
+              error($sformatf("lit%0d wave %0d pointer %0d: read %016h, expected %016h", p, r.wave, r.ptr,
+                              lit_resp_data[p], want));
+          end else
+            lit_unchecked++;
+          if (cycle - r.taken < 3)
+            error($sformatf("lit%0d wave %0d pointer %0d: response %0d cycles after the request", p, r.wave, r.ptr,
+                            cycle - r.taken));
+          else if (lit_resp_percent == 100 && cycle - r.taken == 3)
+            lit_on_time++;
+          else if (lit_resp_percent == 100)
+            lit_late++;
         end
       end
 
@@ -585,6 +635,7 @@ module grimsby_ifu_tb;
       lit_req_ptr[p] = lit_current[p].ptr;
       lit_req_release[p] = lit_current[p].release_it;
       if (lit_presenting[p] && lit_req_ready[p] === 1'b1) begin
+        lit_current[p].taken = cycle;
         flight.items.push_back(lit_current[p]);
         lit_reads[p]++;
         if (lit_current[p].release_it)
@@ -595,7 +646,7 @@ module grimsby_ifu_tb;
   endtask
 
   task automatic redirect_driver();
-    if (!redir_presenting && redir_todo.size() != 0 && $urandom_range(1, 100) > redir_gap_percent) begin
+    if (!redir_presenting && redir_todo.size() != 0 && cycle >= redir_not_before && $urandom_range(1, 100) > redir_gap_percent) begin
       redir_current = redir_todo.pop_front();
       redir_presenting = 1;
       redir_wait = 0;
@@ -607,6 +658,7 @@ module grimsby_ifu_tb;
     if (redir_presenting) begin
       if (redir_ready === 1'b1) begin
         model.redirect(int'(redir_current.wave), redir_current.kind, redir_current.pc);
+        redir_cycle = cycle;
         redirects_sent++;
         redir_presenting = 0;
       end else begin
@@ -638,12 +690,22 @@ module grimsby_ifu_tb;
         f.due += line_delay[ic_req_addr];
         line_delay.delete(ic_req_addr);
       end
+      begin
+        request_t logged;
+        logged.at = cycle;
+        logged.addr = ic_req_addr;
+        logged.tag = ic_req_tag;
+        request_log.push_back(logged);
+      end
       requests++;
       wave_requests[w]++;
       outstanding_lines[w]++;
       if (outstanding_lines[w] > outstanding_max)
         outstanding_max = outstanding_lines[w];
-      if (hold_requests > 0) begin
+      if (hold_line.exists(ic_req_addr)) begin
+        hold_line.delete(ic_req_addr);
+        fill_held.push_back(f);
+      end else if (hold_requests > 0) begin
         hold_requests--;
         fill_held.push_back(f);
       end else begin
@@ -672,6 +734,7 @@ module grimsby_ifu_tb;
     ic_fill_error = fill_current.error;
     if (fill_presenting && ic_fill_ready === 1'b1) begin
       w = int'(fill_current.tag[7:3]);
+      fill_cycle[fill_current.addr] = cycle;
       fills++;
       if (outstanding_lines[w] > 0)
         outstanding_lines[w]--;
@@ -689,6 +752,8 @@ module grimsby_ifu_tb;
       core_low++;
       core_high = 0;
     end else begin
+      if (core_high == 0)
+        core_release = cycle;
       core_low = 0;
       core_high++;
     end
@@ -762,6 +827,10 @@ module grimsby_ifu_tb;
     s_axi_wstrb = strobe;
     axi_sync();
     while (!(aw_done && w_done)) begin
+      if (w_done && s_axi_wready === 1'b1)
+        error($sformatf("wready high after the data of a write to %03h was taken", address));
+      if (aw_done && s_axi_awready === 1'b1)
+        error($sformatf("awready high after the address of a write to %03h was taken", address));
       s_axi_awvalid = !aw_done && n >= aw_delay;
       s_axi_wvalid = !w_done && n >= w_delay;
       if (s_axi_awvalid && s_axi_awready === 1'b1)
@@ -806,6 +875,8 @@ module grimsby_ifu_tb;
     int n = 0;
     axi_write_request(address, data, strobe, aw_delay, w_delay);
     forever begin
+      if (core_rst_n === 1'b1 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
+        error($sformatf("awready or wready high while the write to %03h is in progress", address));
       s_axi_bready = n >= b_delay;
       if (s_axi_bready && s_axi_bvalid === 1'b1) begin
         response = s_axi_bresp;
@@ -837,6 +908,8 @@ module grimsby_ifu_tb;
     s_axi_arvalid = 0;
     n = 0;
     forever begin
+      if (core_rst_n === 1'b1 && s_axi_arready === 1'b1)
+        error($sformatf("arready high while the read of %03h is in progress", address));
       s_axi_rready = n >= r_delay;
       if (s_axi_rready && s_axi_rvalid === 1'b1) begin
         data = s_axi_rdata;
@@ -1056,21 +1129,72 @@ module grimsby_ifu_tb;
     wait_drain();
   endtask
 
-  task automatic run_workload();
+  task automatic build_split_workload();
+    for (int w = 0; w < 32; w++)
+      void'(code.port_loop(region(w) + 45'(w % 4), w / 16, 2, w % 3));
+  endtask
+
+  // slots delivered per 1000 cycles over a steady window of 2000 cycles after warm-up
+  task automatic steady_rate(string what, output longint rate);
     longint start_pops;
     longint start_requests;
-    longint slots [2];
-    longint cycles_value [2];
-    cycle_limit = 40000;
-    build_workload();
-    launch_workload();
+    longint start_starved;
     step(800);
     start_pops = pops_all;
     start_requests = requests;
+    start_starved = 0;
+    for (int q = 0; q < 6; q++)
+      start_starved += starved[q];
     step(2000);
-    $display("FIGURE slots_per_kcycle %0d", (pops_all - start_pops) * 1000 / 2000);
+    rate = (pops_all - start_pops) * 1000 / 2000;
+    for (int q = 0; q < 6; q++)
+      start_starved -= starved[q];
+    $display("%s: %0d slots in 2000 cycles, %0d drain cycles with an empty queue", what, pops_all - start_pops,
+             -start_starved);
     if (requests != start_requests)
-      error($sformatf("resident loops made %0d line requests in the steady window", requests - start_requests));
+      error($sformatf("%s: resident loops made %0d line requests in the steady window", what, requests - start_requests));
+  endtask
+
+  task automatic run_workload();
+    longint rate;
+    longint starved_before [6];
+    longint slots [2];
+    longint cycles_value [2];
+    cycle_limit = 60000;
+
+    // sustained rate, port 0 on valu0, sfu and salu, port 1 on valu1, tex and exp
+    build_split_workload();
+    launch_workload();
+    steady_rate("split mix", rate);
+    $display("FIGURE slots_per_kcycle %0d", rate);
+
+    // the queues are full at this load, so a stall of half the queue depth on one unit of
+    // each port costs those units' own slots and leaves no other queue empty; every stall
+    // leaves the port's other queues that much lower, so there is one
+    step(60);
+    for (int k = 0; k < 6; k++)
+      starved_before[k] = starved[k];
+    force_stall[2] = 1;
+    force_stall[3] = 1;
+    step(queue_depth / 2);
+    force_stall[2] = 0;
+    force_stall[3] = 0;
+    step(200);
+    for (int k = 0; k < 6; k++)
+      if (starved[k] != starved_before[k])
+        error($sformatf("%s ran empty for %0d cycles after a stall of %0d cycles on sfu and tex", queue_name(k),
+                        starved[k] - starved_before[k], queue_depth / 2));
+    $display("ride-out: sfu and tex stalled for %0d cycles, no queue ran empty", queue_depth / 2);
+    stop_loops();
+    final_checks();
+    wait_responder_idle();
+
+    // balanced mix, each bundle naming four of the six queues; head-of-line blocking across
+    // the ports keeps it a little under six slots a clock
+    build_workload();
+    launch_workload();
+    steady_rate("balanced mix", rate);
+    $display("balanced mix: %0d slots per 1000 cycles", rate);
     stop_loops();
     final_checks();
 
@@ -1189,6 +1313,15 @@ module grimsby_ifu_tb;
       reg_write(REG_WEIGHT + 12'h4, $urandom(), 4'(strobe));
       reg_expect_model(REG_WEIGHT + 12'h4);
     end
+    for (int r = 0; r < 4; r++)
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        reg_write(REG_WEIGHT + 12'(4 * r), 32'hffff_ffff);
+        reg_write(REG_WEIGHT + 12'(4 * r), 32'h0, 4'(strobe));
+        reg_expect_model(REG_WEIGHT + 12'(4 * r));
+        reg_write(REG_WEIGHT + 12'(4 * r), 32'h0, 4'(~strobe));
+        reg_write(REG_WEIGHT + 12'(4 * r), 32'hffff_ffff, 4'(strobe));
+        reg_expect_model(REG_WEIGHT + 12'(4 * r));
+      end
 
     // threshold clamping and strobes
     foreach (clamp_values[k]) begin
@@ -1301,6 +1434,9 @@ module grimsby_ifu_tb;
     for (int q = 0; q < 6; q++)
       reg_expect(REG_SNAP_SLOTS + 12'(4 * q), 32'(pops[q]), $sformatf(" (%s slots)", queue_name(q)));
     reg_read(REG_SNAP_CYCLES, cycles_a);
+    if (cycles_a + 32'(core_release) < 32'(a) - 4 || cycles_a + 32'(core_release) > 32'(a) + 40)
+      error($sformatf("SNAP_CYCLES reads %08h for a snapshot written %0d cycles after the core reset ended", cycles_a,
+                      a - core_release));
     step(97);
     axi_sync();
     b = cycle;
@@ -1476,7 +1612,66 @@ module grimsby_ifu_tb;
     wait_drain();
     reg_expect(REG_DROPPED, 3, " (DROPPED after stale fills)");
     final_checks();
+    reused_tag_after_reset();
+    final_checks();
   endtask
+
+  // a fill held across a core reset matches the relaunch's request, same line and tag; the
+  // image is unchanged, so the first fill is written and the second dropped
+  task automatic reused_tag_after_reset();
+    fill_t old_fill;
+    fill_t new_fill;
+    wait_responder_idle();
+    void'(code.random_run(45'h1000, 2, 2));
+    core_reset_begin();
+    step(12);
+    core_reset_effects();
+    core_rst_n = 1;
+    step(12);
+    request_log.delete();
+    hold_line[43'h400] = 1;
+    launch(0, 45'h1000);
+    for (int n = 0; fill_held.size() == 0 || fill_wait.size() != 0 || fill_presenting || requests_of(0) < 3; n++) begin
+      step();
+      if (n > 200)
+        fatal("the launch at 0x1000 did not request its three lines");
+    end
+    old_fill = fill_held.pop_front();
+    if (old_fill.tag != {3'd1, 5'd0, 3'd0})
+      error($sformatf("first line request after a core reset carries tag %03h", old_fill.tag));
+    core_reset_begin();
+    step(12);
+    core_reset_effects();
+    core_rst_n = 1;
+    step(12);
+    hold_line[43'h400] = 1;
+    launch(0, 45'h1000);
+    for (int n = 0; fill_held.size() == 0; n++) begin
+      step();
+      if (n > 200)
+        fatal("the relaunch at 0x1000 did not request line 0x400");
+    end
+    new_fill = fill_held.pop_front();
+    if (new_fill.tag != old_fill.tag || new_fill.addr != old_fill.addr)
+      error($sformatf("relaunch requested %0h with tag %03h, the first launch %0h with %03h", new_fill.addr, new_fill.tag,
+                      old_fill.addr, old_fill.tag));
+    old_fill.due = cycle;
+    fill_wait.push_back(old_fill);
+    step(10);
+    new_fill.due = cycle;
+    fill_wait.push_back(new_fill);
+    wait_drain();
+    wait_responder_idle();
+    reg_expect(REG_DROPPED, 1, " (a fill for the request made before the core reset)");
+  endtask
+
+  function automatic int requests_of(int w);
+    int n = 0;
+    foreach (request_log[k])
+      if (int'(request_log[k].tag[7:3]) == w)
+        n++;
+    return n;
+  endfunction
 
   task automatic run_axi_reset();
     bit [31:0] data;
@@ -1746,6 +1941,55 @@ module grimsby_ifu_tb;
     final_checks();
   endtask
 
+  // queue q, named only by port held, is stalled; each bundle carries one valu slot of its
+  // port, so valu0 and valu1 pops count each port's bundles
+  task automatic one_port_stall(int q, int held);
+    int other = 1 - held;
+    longint ahead [2];
+    longint stalled [2];
+    longint behind [2];
+    longint mark [2];
+    longint gap;
+    longint last;
+    for (int p = 0; p < 2; p++)
+      mark[p] = pops[p];
+    step(300);
+    for (int p = 0; p < 2; p++)
+      ahead[p] = pops[p] - mark[p];
+    force_stall[q] = 1;
+    step(60);
+    for (int p = 0; p < 2; p++)
+      mark[p] = pops[p];
+    step(300);
+    for (int p = 0; p < 2; p++)
+      stalled[p] = pops[p] - mark[p];
+    force_stall[q] = 0;
+    for (int p = 0; p < 2; p++)
+      mark[p] = pops[p];
+    gap = 0;
+    last = pops[held];
+    for (int n = 0; n < 300; n++) begin
+      step();
+      if (pops[held] == last)
+        gap++;
+      else if (gap < 64)
+        gap = 0;
+      last = pops[held];
+    end
+    for (int p = 0; p < 2; p++)
+      behind[p] = pops[p] - mark[p];
+    $display("%s stalled: port %0d issued %0d, %0d, %0d bundles in 300 cycles before, stalled and after, port %0d %0d, %0d, %0d",
+             queue_name(q), other, ahead[other], stalled[other], behind[other], held, ahead[held], stalled[held], behind[held]);
+    if (ahead[other] < 285 || stalled[other] < 285)
+      error($sformatf("port %0d slowed to %0d bundles in 300 cycles while %s, which it never names, was full",
+                      other, stalled[other], queue_name(q)));
+    if (stalled[held] > queue_depth)
+      error($sformatf("port %0d issued %0d bundles while %s, which each of its bundles names, was stalled", held,
+                      stalled[held], queue_name(q)));
+    if (gap >= 64 || behind[held] < 240)
+      error($sformatf("port %0d issued %0d bundles in 300 cycles after %s drained", held, behind[held], queue_name(q)));
+  endtask
+
   task automatic run_arbitration();
     longint earlier [32];
     longint high;
@@ -1785,6 +2029,19 @@ module grimsby_ifu_tb;
     stop_loops();
     wait_drain();
 
+    // a full queue that one port alone names holds back only that port
+    for (int w = 0; w < 12; w++) begin
+      void'(code.pair_loop(region(w), VALU0, SFU, 6));
+      void'(code.pair_loop(region(16 + w), VALU1, TEX, 6));
+      launch(w, region(w), 100000);
+      launch(16 + w, region(16 + w), 100000);
+    end
+    step(400);
+    for (int side = 0; side < 2; side++)
+      one_port_stall(side == 0 ? 3 : 2, 1 - side);
+    stop_loops();
+    wait_drain();
+
     // weights 8 against 0 (taken as 1) on port 0
     reg_write(REG_WEIGHT, 32'h0088_8888);
     reg_write(REG_WEIGHT + 12'h4, 32'h1111_0000);
@@ -1814,6 +2071,40 @@ module grimsby_ifu_tb;
     final_checks();
     reg_write(REG_WEIGHT, 32'h1111_1111);
     reg_write(REG_WEIGHT + 12'h4, 32'h1111_1111);
+
+    // sixteen waves of weight 8 on each port, always ready, take turns in round-robin order
+    for (int r = 0; r < 4; r++)
+      reg_write(REG_WEIGHT + 12'(4 * r), 32'h8888_8888);
+    for (int w = 0; w < 32; w++) begin
+      pc = region(w) + 45'h100;
+      for (int b = 0; b < 60; b++)
+        pc = code.emit(pc, code.tpl(VALU0 + w / 16, 0, 0, 0, 0));
+      void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+    end
+    for (int w = 0; w < 32; w++)
+      launch(w, region(w) + 45'h100);
+    step(200);
+    order_log[0].delete();
+    order_log[1].delete();
+    log_order = 1;
+    wait_drain();
+    log_order = 0;
+    for (int p = 0; p < 2; p++) begin
+      int turns = 0;
+      for (int k = 1; k < 500 && k < order_log[p].size(); k++) begin
+        turns++;
+        if (order_log[p][k] != 16 * p + (order_log[p][k - 1] + 1) % 16) begin
+          error($sformatf("port %0d bundle %0d from wave %0d follows wave %0d, round-robin order gives wave %0d", p, k,
+                          order_log[p][k], order_log[p][k - 1], 16 * p + (order_log[p][k - 1] + 1) % 16));
+          break;
+        end
+      end
+      if (turns < 499)
+        error($sformatf("port %0d: only %0d bundles in round-robin order", p, turns));
+    end
+    for (int r = 0; r < 4; r++)
+      reg_write(REG_WEIGHT + 12'(4 * r), 32'h1111_1111);
+    final_checks();
   endtask
 
   task automatic run_redirects();
@@ -1898,6 +2189,140 @@ module grimsby_ifu_tb;
     reg_write(REG_FAULT, 32'hffff_ffff);
     reg_expect(REG_FAULT, 0);
     final_checks();
+    stale_slot_after_clear();
+    branch_below_launch();
+    final_checks();
+    held_taken_redirects();
+    final_checks();
+  endtask
+
+  // each wave in turn parks on a branch that a full export queue holds in S4 when the taken
+  // redirect for it arrives and waits; a redirect for an idle wave passes meanwhile, with a
+  // PC on the other side of the window from the taken target
+  task automatic held_taken_redirects();
+    bit [44:0] below;
+    bit [44:0] target;
+    bit [44:0] pc;
+    longint earlier;
+    int filler;
+    int quiet;
+    reg_write(REG_THRESH + 12'h14, 32'd2);
+    for (int w = 0; w < 32; w++) begin
+      filler = w ^ 16;
+      below = region(w) - 45'h40;
+      pc = code.emit(region(w), code.tpl(VALU0, EXPORT, 0, 0, 0));
+      void'(code.emit(pc, code.tpl(EXPORT, SCALAR, 0, 0, 0), ACT_HOLD));
+      void'(code.random_run(below, 3, 1));
+      pc = code.emit(region(filler) + 45'h300, code.tpl(EXPORT, 0, 0, 0, 0));
+      pc = code.emit(pc, code.tpl(EXPORT, 0, 0, 0, 0));
+      void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+      for (int pass = 0; pass < 2; pass++) begin
+        target = pass == 0 ? below : region(w);
+
+        // export full with another wave's slots, then the wave's first bundle waits
+        force_stall[5] = 1;
+        launch(filler, region(filler) + 45'h300);
+        for (int n = 0; !model.track[filler].idle || redir_todo.size() != 0 || redir_presenting; n++) begin
+          step();
+          if (n > 200)
+            fatal($sformatf("wave %0d did not stop", filler));
+        end
+        launch(w, region(w) + 45'd2);
+        step(30);
+        earlier = wave_requests[w];
+        push_redirect(w, KIND_TAKEN, target);
+        push_redirect(filler, KIND_STOP, pass == 0 ? region(w) : below);
+        step(12);
+        force_stall[5] = 0;
+
+        // the path from the target is delivered, the line start's then parks on the branch
+        quiet = 0;
+        for (int n = 0; quiet < 20; n++) begin
+          step();
+          quiet = model.outstanding_wave(w) == 0 ? quiet + 1 : 0;
+          if (n > 400) begin
+            model.report_outstanding();
+            fatal($sformatf("wave %0d did not run from %0h after a held taken redirect", w, target));
+          end
+        end
+        if (pass == 1 && wave_requests[w] != earlier)
+          error($sformatf("wave %0d requested %0d lines after a taken redirect into its window", w,
+                          wave_requests[w] - earlier));
+        deferred.delete();
+        if (!model.track[w].idle)
+          push_redirect(w, KIND_STOP, 0);
+        wait_drain();
+      end
+    end
+    reg_write(REG_THRESH + 12'h14, queue_depth);
+  endtask
+
+  // index of the first line request for addr at or after cycle from, or -1
+  function automatic int find_request(bit [42:0] addr, longint from = 0);
+    foreach (request_log[k])
+      if (request_log[k].addr == addr && request_log[k].at >= from)
+        return k;
+    return -1;
+  endfunction
+
+  // a taken redirect that clears the window must clear every slot: line 0x808 shares slot 0
+  // with line 0x400, which the launch filled
+  task automatic stale_slot_after_clear();
+    bit [44:0] pc;
+    int first;
+    int second;
+    longint mark;
+    wait_responder_idle();
+    void'(code.random_run(45'h2020, 3, 2));
+    pc = code.emit(45'h1000, code.tpl(VALU0, SCALAR, 0, 0, 0), ACT_TAKEN, 45'h2030);
+    void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+    pc = code.emit(45'h2030, code.tpl(VALU1, SFU, 0, 0, 4'b0001));
+    void'(code.emit(pc, code.tpl(TEX, SCALAR, 0, 0, 0), ACT_TAKEN, 45'h2020));
+    request_log.delete();
+    launch(0, 45'h1000);
+    wait_drain();
+    mark = find_request(43'h80c);
+    first = find_request(43'h400);
+    second = find_request(43'h808);
+    if (first < 0 || mark < 0)
+      error("no line requests for 0x400 and 0x80c");
+    else if (second < 0 || second < mark)
+      error("no line request for 0x808 after the taken redirect back into the window's range");
+    else if (request_log[second].tag != {request_log[mark].tag[10:8] + 3'd1, 5'd0, 3'd0})
+      error($sformatf("line 0x808 requested with tag %03h after 0x80c with tag %03h", request_log[second].tag,
+                      request_log[mark].tag));
+  endtask
+
+  // a taken redirect to a line inside top-7 to top that was never requested clears the window
+  task automatic branch_below_launch();
+    bit [44:0] pc;
+    int launch_request;
+    int below;
+    pc = code.emit(45'h0ffc, code.tpl(VALU1, 0, 0, 0, 0));
+    pc = code.emit(pc, code.tpl(SFU, TEX, 0, 0, 4'b0001));
+    void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+    pc = code.emit(45'h1000, code.tpl(VALU0, SCALAR, 0, 0, 0), ACT_HOLD);
+    void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+    request_log.delete();
+    launch(0, 45'h1000);
+    for (int n = 0; deferred.size() == 0; n++) begin
+      step();
+      if (n > 200)
+        fatal("the branch at 0x1000 was not seen");
+    end
+    step(10);
+    launch_request = find_request(43'h400);
+    if (launch_request < 0 || find_request(43'h401) < 0 || find_request(43'h402) < 0)
+      error("lines 0x400 to 0x402 were not requested after the launch at 0x1000");
+    deferred.delete();
+    push_redirect(0, KIND_TAKEN, 45'h0ffc);
+    wait_drain();
+    below = find_request(43'h3ff);
+    if (below < 0)
+      error("no line request for 0x3ff after the taken redirect to 0x0ffc");
+    else if (launch_request >= 0 && request_log[below].tag != {request_log[launch_request].tag[10:8] + 3'd1, 5'd0, 3'd7})
+      error($sformatf("line 0x3ff requested with tag %03h after the launch's %03h", request_log[below].tag,
+                      request_log[launch_request].tag));
   endtask
 
 
@@ -1991,9 +2416,137 @@ module grimsby_ifu_tb;
     wait_drain();
     reg_expect(REG_DROPPED, dropped + 3, " (stale fills of an older epoch)");
     final_checks();
+    fill_against_launch();
+    fill_against_request();
+    final_checks();
+  endtask
+
+  // the fill of line 0x408 is held while wave 0 parks, then handshaken from three cycles
+  // before to three after the cycle ahead of the launch's apply; slot 0 goes to line 0x400
+  task automatic fill_against_launch();
+    bit [44:0] pc;
+    bit [31:0] before_count;
+    bit [31:0] after_count;
+    fill_t held;
+    longint start;
+    longint taken;
+    wait_responder_idle();
+    pc = code.emit(45'h1018, code.tpl(VALU0, 0, 0, 0, 0));
+    pc = code.emit(pc, code.tpl(VALU1, SCALAR, 0, 0, 0), ACT_HOLD);
+    void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+    pc = code.emit(45'h1000, code.tpl(VALU0, VALU1, SFU, TEX, 4'b0001));
+    void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+    void'(code.emit(45'h1020, code.tpl(SFU, TEX, EXPORT, 0, 4'b0011)));
+    for (int offset = -2; offset <= 4; offset++) begin
+      hold_line[43'h408] = 1;
+      line_delay[43'h400] = 20;
+      launch(0, 45'h1018);
+      for (int n = 0; deferred.size() == 0 || fill_held.size() == 0; n++) begin
+        step();
+        if (n > 200)
+          fatal("wave 0 did not park with line 0x408 outstanding");
+      end
+      deferred.delete();
+      reg_read(REG_DROPPED, before_count);
+      start = cycle + 4;
+      redir_not_before = start;
+      push_redirect(0, KIND_LAUNCH, 45'h1000);
+      held = fill_held.pop_front();
+      held.due = start + offset;
+      fill_wait.push_back(held);
+      for (int n = 0; redir_todo.size() != 0 || redir_presenting; n++) begin
+        step();
+        if (n > 100)
+          fatal("the launch at 0x1000 was not taken");
+      end
+      taken = redir_cycle;
+      wait_drain();
+      wait_responder_idle();
+      redir_not_before = 0;
+      reg_read(REG_DROPPED, after_count);
+      $display("fill of 0x408 %0d cycles after the launch handshake: %0d dropped", fill_cycle[43'h408] - taken,
+               after_count - before_count);
+      if (taken != start || fill_cycle[43'h408] != start + offset)
+        error($sformatf("launch taken in cycle %0d and fill in %0d, planned %0d and %0d", taken,
+                        fill_cycle[43'h408], start, start + offset));
+      if (after_count - before_count > 1)
+        error($sformatf("DROPPED rose by %0d for one stale fill", after_count - before_count));
+    end
+  endtask
+
+  // no redirect: line 0x408 is skipped by a branch and still outstanding when the window
+  // moves on and line 0x410 takes its slot; its fill lands around that request
+  task automatic fill_against_request();
+    bit [44:0] pc;
+    bit [31:0] before_count;
+    bit [31:0] after_count;
+    fill_t held;
+    longint start;
+    longint planned;
+    longint request_at;
+    int index;
+    int offsets [int];
+    wait_responder_idle();
+    pc = code.emit(45'h1018, code.tpl(VALU0, 0, 0, 0, 0));
+    pc = code.emit(pc, code.tpl(VALU1, SFU, 0, 0, 4'b0001));
+    pc = code.emit(pc, code.tpl(TEX, 0, 0, 0, 0));
+    void'(code.emit(pc, code.tpl(VALU0, SCALAR, 0, 0, 0), ACT_TAKEN, 45'h1024));
+    void'(code.emit(45'h1020, code.tpl(EXPORT, SFU, VALU1, 0, 4'b0111)));
+    pc = 45'h1024;
+    for (int k = 0; pc < 45'h1040; k++)
+      pc = code.emit(pc, code.tpl(VALU0 + k % 6, 0, 0, 0, 0));
+    pc = code.emit(pc, code.tpl(VALU0, VALU1, SFU, TEX, 4'b0011));
+    void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+
+    // the first pass finds the request's cycle, the others land the fill around it
+    planned = 0;
+    for (int pass = 0; pass < 11; pass++) begin
+      hold_line[43'h408] = 1;
+      line_delay[43'h410] = 40;
+      request_log.delete();
+      reg_read(REG_DROPPED, before_count);
+      start = cycle + 4;
+      redir_not_before = start;
+      launch(0, 45'h1018);
+      if (pass > 0) begin
+        for (int n = 0; fill_held.size() == 0; n++) begin
+          step();
+          if (n > 200)
+            fatal("line 0x408 was not requested");
+        end
+        held = fill_held.pop_front();
+        held.due = start + planned + pass - 8;
+        fill_wait.push_back(held);
+      end
+      wait_drain();
+      redir_not_before = 0;
+      index = find_request(43'h410);
+      if (index < 0)
+        fatal("line 0x410 was not requested");
+      request_at = request_log[index].at;
+      if (pass == 0) begin
+        planned = request_at - start;
+        held = fill_held.pop_front();
+        held.due = cycle;
+        fill_wait.push_back(held);
+      end
+      wait_responder_idle();
+      reg_read(REG_DROPPED, after_count);
+      if (after_count - before_count > 1)
+        error($sformatf("DROPPED rose by %0d for one stale fill", after_count - before_count));
+      if (pass > 0) begin
+        offsets[int'(fill_cycle[43'h408] - request_at)] = 1;
+        $display("fill of 0x408 %0d cycles from the request for 0x410: %0d dropped", fill_cycle[43'h408] - request_at,
+                 after_count - before_count);
+      end
+    end
+    for (int offset = -3; offset <= -1; offset++)
+      if (!offsets.exists(offset))
+        error($sformatf("no fill of 0x408 landed %0d cycles from the request for 0x410", offset));
   endtask
 
   task automatic run_literals();
+    longint late;
     bit [44:0] pc;
     bit [44:0] next;
     int w;
@@ -2046,6 +2599,7 @@ module grimsby_ifu_tb;
       hammer.value = literals.literal(w, 0);
       hammer.not_before = 0;
       hammer_port = port;
+      late = lit_late;
       hammer_on = 1;
       for (int n = 0; bundles_seen[w] < 4; n++) begin
         step();
@@ -2054,10 +2608,20 @@ module grimsby_ifu_tb;
       end
       step(12);
       hammer_on = 0;
+      if (lit_late == late)
+        error($sformatf("lit%0d: no read of pointer 0 waited for the write of pointer 1 in the same row", port));
       release_kept_all();
       wait_drain();
     end
     final_checks();
+
+    // the same-row hazard has no other guard, so every read must have been compared
+    $display("literals: %0d reads, %0d compared, %0d answered in three cycles, %0d later", lit_reads[0] + lit_reads[1],
+             lit_compared, lit_on_time, lit_late);
+    if (lit_unchecked != 0 || lit_compared != lit_reads[0] + lit_reads[1])
+      error($sformatf("%0d of %0d literal reads were compared", lit_compared, lit_reads[0] + lit_reads[1]));
+    if (lit_on_time == 0)
+      error("no literal read was answered three cycles after its request");
   endtask
 
   task automatic run_faults();
@@ -2074,6 +2638,44 @@ module grimsby_ifu_tb;
     malformed[5] = code.tpl(VALU0, VALU0, VALU0, 0, 0);
     malformed[6] = code.tpl(VALU0, VALU1, SFU, TEX, 4'b1111);
     malformed[7] = code.tpl(EXPORT, EXPORT, EXPORT, EXPORT, 0);
+
+    // a fault bit cleared while its fault slot waits behind a full salu queue stays clear
+    force_stall[4] = 1;
+    for (int w = 16; w < 20; w++) begin
+      pc = region(w);
+      for (int k = 0; k < 6; k++)
+        pc = code.emit(pc, code.tpl(SCALAR, VALU1, 0, 0, 0));
+      void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+      launch(w, region(w));
+    end
+    step(150);
+    reg_read(REG_STATUS, data);
+    if (data[4] !== 1'b1)
+      error($sformatf("STATUS reads %08h with salu full", data));
+    void'(code.emit(region(3), malformed[5]));
+    launch(3, region(3));
+    data = 0;
+    for (int n = 0; !data[3]; n++) begin
+      reg_read(REG_FAULT, data);
+      if (n > 20)
+        fatal("FAULT bit 3 was not raised for a fault slot held behind salu");
+    end
+    if (data !== 32'h8)
+      error($sformatf("FAULT reads %08h, expected 00000008", data));
+    reg_write(REG_FAULT, 32'h8);
+    reg_expect(REG_FAULT, 0, " (cleared while the fault slot is held)");
+    step(60);
+    reg_expect(REG_FAULT, 0, " (cleared while the fault slot is held)");
+    reg_expect(REG_STATUS, 32'h10, " (salu full, FAULT cleared)");
+    if (expected_fault != 0)
+      error("the fault slot left salu while the unit was stalled");
+    force_stall[4] = 0;
+    wait_drain();
+    if (expected_fault != 32'h8)
+      error($sformatf("fault slots came from waves %08h, expected wave 3 alone", expected_fault));
+    expected_fault = 0;
+    reg_expect(REG_FAULT, 0, " (after the cleared fault slot was delivered)");
+    reg_expect(REG_STATUS, 0);
 
     // traffic on other waves keeps both ports busy
     for (int w = 12; w < 16; w++) begin

@@ -713,6 +713,44 @@ package ifu_ref_model;
       return pc;
     endfunction
 
+    // four-slot bundles over three queues a, b and c, the doubled queue rotating with k
+    function bit [15:0] triple(int k, int a, int b, int c, bit literal);
+      case (k % 3)
+        0: return tpl(a, a, b, c, {3'b0, literal});
+        1: return tpl(a, b, b, c, {3'b0, literal});
+        default: return tpl(a, b, c, c, {3'b0, literal});
+      endcase
+    endfunction
+
+    // resident loop of seven bundles over one port's three queues; the loop branch must be
+    // a salu slot, so port 1 ends on valu1, tex, exp and the branch, and port 0 offers salu
+    // eight slots to nine of valu0 and of sfu, which leaves that slot free
+    function bit [44:0] port_loop(bit [44:0] start, int port, int literal_every, int phase = 0);
+      bit [44:0] pc = start;
+      bit [15:0] t;
+      bit literal;
+      for (int k = 0; k < 7; k++) begin
+        literal = literal_every > 0 && k % literal_every == 0 && k < 5;
+        if (port == 1)
+          t = k < 6 ? triple(k + phase, VALU1, TEX, EXPORT, literal) : tpl(VALU1, TEX, EXPORT, SCALAR, 0);
+        else
+          t = k < 5 ? triple(k, VALU0, SFU, SCALAR, literal) : tpl(VALU0, SFU, SCALAR, 0, 0);
+        pc = emit(pc, t, k == 6 ? ACT_LOOP : 0, start);
+      end
+      pc = emit(pc, tpl(SCALAR, 0, 0, 0, 0), ACT_STOP);
+      return pc;
+    endfunction
+
+    // loop of two-slot bundles that name queue a and queue b, ending on a and the branch
+    function bit [44:0] pair_loop(bit [44:0] start, int a, int b, int bundles);
+      bit [44:0] pc = start;
+      for (int k = 0; k < bundles - 1; k++)
+        pc = emit(pc, tpl(a, b, 0, 0, 0));
+      pc = emit(pc, tpl(a, SCALAR, 0, 0, 0), ACT_LOOP, start);
+      pc = emit(pc, tpl(SCALAR, 0, 0, 0, 0), ACT_STOP);
+      return pc;
+    endfunction
+
     // loop of random bundles
     function bit [44:0] random_loop(bit [44:0] start, int bundles, int literal_max);
       bit [44:0] pc = start;
