@@ -41,7 +41,7 @@ early: $(BUILD_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(BUILD_DIR)/4_place.def --out build/signoff/early
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 signoff: all
 	signoff run $(CONFIG)

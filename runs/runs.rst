@@ -4,9 +4,11 @@ Runs
 
 Each row is one layout run of the full design at the specification's clock
 (0.952 ns), timed at the SS corner with 5% OCV and the specification's
-uncertainty. Slack is in ps, area in um2 of standard cells and macros, and
-instances exclude tap cells. A record of each run that decided something is
-in the file named in the last column.
+uncertainty, hold at the FF corner. Slack is in ps from the flow's own
+reports (placement parasitics before routing, extracted ones after it), area
+in um2 of standard cells and macros, and instances exclude tap and fill
+cells. Overflow counts global-route edges short of tracks. A record of each
+run that decided something is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,39 @@ in the file named in the last column.
      - 17,566
      - 84,316
      - trial_place.rst
+   * - first full flow
+     - d93c958
+     - 17
+     - GDS, whole sign-off
+     - +19.7
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 18,424
+     - 93,269
+     - signoff_first.rst
+   * - denser grid, port reset gates
+     - 59a69fd with the grid of 7fd9c98
+     - 17
+     - GDS, power and IR sign-off
+     - -34.6
+     - -102.4
+     - +8.2
+     - 0
+     - 0
+     - 18,320
+     - 91,788
+     - ir_drop.rst, reset_gates.rst
+   * - AXI readies on the AXI reset
+     - 0a7ab6d
+     - 17
+     - GDS, whole sign-off
+     - +24.8
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 18,424
+     - 92,888
+     - signoff_final.rst
