@@ -49,13 +49,14 @@ LATE_LIB = $(FLOW_LIB) flow/lib/report.tcl
 
 export CTS_ARGS GDS_ALLOW_EMPTY
 
-.PHONY: cts route final gds picture
+.PHONY: cts route final gds picture eco
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/$(DESIGN).png
+eco: $(BUILD_DIR)/7_eco.odb
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(FLOW_DIR)/clock.tcl $(LATE_LIB) $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/5_cts.log flow/lib/cts.tcl
@@ -73,3 +74,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/lib/merge_gds.py
 $(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/6_final.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads 4 -exit flow/lib/picture.tcl \
 	  > $(BUILD_DIR)/picture.log 2>&1
+
+# timing repair on the routed database, outside the default chain
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl $(FLOW_DIR)/eco.tcl $(LATE_LIB) $(SDC_FILES)
+	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/7_eco.log flow/lib/eco.tcl
