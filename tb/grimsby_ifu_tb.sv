@@ -1268,6 +1268,12 @@ module grimsby_ifu_tb;
     reg_write(REG_SNAPSHOT, 32'h0);
   endtask
 
+  task automatic expect_snapshot_clear(string when);
+    for (int q = 0; q < 6; q++)
+      reg_expect(REG_SNAP_SLOTS + 12'(4 * q), 0, $sformatf(" (SNAP_SLOTS%0d %s)", q, when));
+    reg_expect(REG_SNAP_CYCLES, 0, $sformatf(" (SNAP_CYCLES %s)", when));
+  endtask
+
   task automatic run_regs();
     bit [31:0] data;
     bit [31:0] status;
@@ -1294,9 +1300,17 @@ module grimsby_ifu_tb;
     reg_expect(REG_STATUS, 0);
     reg_expect(REG_FAULT, 0);
     reg_expect(REG_DROPPED, 0);
-    for (int q = 0; q < 6; q++)
-      reg_expect(REG_SNAP_SLOTS + 12'(4 * q), 0);
-    reg_expect(REG_SNAP_CYCLES, 0);
+    expect_snapshot_clear("after reset");
+
+    // core reset alone, released between two axi_clk edges
+    core_reset_begin();
+    step(12);
+    core_reset_effects();
+    axi_sync();
+    step();
+    core_rst_n = 1;
+    step(12);
+    expect_snapshot_clear("after a core reset alone");
 
     // unmapped and misaligned addresses
     foreach (unmapped[k])
@@ -1548,6 +1562,7 @@ module grimsby_ifu_tb;
     if (response !== RESP_OKAY || data !== queue_depth)
       error($sformatf("THRESH0 after the core reset answered %0d with %08h", response, data));
     reg_expect(REG_WEIGHT, 32'h1111_1111, " (weight after core reset)");
+    expect_snapshot_clear("after the core reset in traffic");
     wait_drain();
     if (lit_reads[0] == 0 || lit_reads[1] == 0)
       error("literal requests made during reset were never taken");
@@ -1572,6 +1587,7 @@ module grimsby_ifu_tb;
       force_stall[q] = 0;
     core_rst_n = 1;
     step(80);
+    expect_snapshot_clear("after the core reset in a held pipe");
     launch_workload();
     step(800);
     stop_loops();
