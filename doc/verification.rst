@@ -234,3 +234,17 @@ of each port once.
 
 The testbench predicts no literal pointer and no order between waves in a
 queue, except in the round-robin case, where every wave is ready.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. On the bench of commit 6a354fc the runs caught 28 of 30 and
+20 of 20. Of the two survivors, one flipped bit 24 of SNAP_CYCLES in every
+cycle from a core reset to the first snapshot, and showed only when a read
+fell on the odd cycles after a reset released between axi_clk edges; the
+``regs`` run now releases a core reset there and reads every snapshot
+register, and fails with that mutant. The other removes the reset of one
+wave's fill-error bits. No port can see it: a line request clears a slot's
+error bit before any fill can set it, and a bundle reads the bit only from a
+slot that a fill has written since.
