@@ -245,6 +245,5 @@ cycle from a core reset to the first snapshot, and showed only when a read
 fell on the odd cycles after a reset released between axi_clk edges; the
 ``regs`` run now releases a core reset there and reads every snapshot
 register, and fails with that mutant. The other removes the reset of one
-wave's fill-error bits. No port can see it: a line request clears a slot's
-error bit before any fill can set it, and a bundle reads the bit only from a
-slot that a fill has written since.
+wave's fill-error bits. No port can see it: a wave runs only after a
+launch, and the launch's window clear sets every slot's error bit to 0.
