@@ -244,6 +244,7 @@ control logic. On the bench of commit 6a354fc the runs caught 28 of 30 and
 cycle from a core reset to the first snapshot, and showed only when a read
 fell on the odd cycles after a reset released between axi_clk edges; the
 ``regs`` run now releases a core reset there and reads every snapshot
-register, and fails with that mutant. The other removes the reset of one
+register, and fails with that mutant: the next run caught 29 of 30 and 20
+of 20. The other removes the reset of one
 wave's fill-error bits. No port can see it: a wave runs only after a
 launch, and the launch's window clear sets every slot's error bit to 0.
