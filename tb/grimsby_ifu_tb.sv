@@ -792,7 +792,7 @@ module grimsby_ifu_tb;
     end
   end
 
-  // sequencer helpers
+  // sequencer tasks
 
   task automatic step(int n = 1);
     repeat (n) @(negedge core_clk);
