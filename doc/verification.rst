@@ -248,3 +248,38 @@ register, and fails with that mutant: the next run caught 29 of 30 and 20
 of 20. The other removes the reset of one
 wave's fill-error bits. No port can see it: a wave runs only after a
 launch, and the launch's window clear sets every slot's error bit to 0.
+
+Own checks
+----------
+
+Each of the project's own checks was seen to fail on a bad input once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - seen
+   * - ``make check-floorplan``
+     - ``make check-floorplan-bad``: a fetch-buffer macro moved to the
+       origin and ``ic_req_valid`` moved to the west edge
+     - FAIL macro placement, FAIL pin sides
+   * - flow gate (``make gate-place``, ``make gate-route``)
+     - a copy of the stage log with ``wns max -5.00``, one with
+       ``router violations: 3``, one without the slack line, and a missing log
+     - FAIL for each, exit 1
+   * - ``make equiv``
+     - ``make equiv-bad``: the inverter between the ``s_axi_bvalid``
+       register and its port made a buffer
+     - not equivalent, exit 1
+   * - ``make scan-sim``
+     - ``make scan-sim-bad``: chain 0 one flop longer in the chain report
+     - one chain fails
+   * - ``make xcheck``
+     - ``make xcheck-bad``: the reset of ``s_axi_bvalid`` removed in a copy
+       of the RTL
+     - ``s_axi_bvalid`` unknown in core cycle 5
+   * - ``make vt-all``
+     - a small design with two SLVT cells, and one with all logic in LVT;
+       a GDS holding one SLVT cell, an empty GDS and a missing file
+     - FAIL for each
