@@ -96,3 +96,9 @@ min = 8000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# outline frozen with the RTL: die 192.56 x 160.92 um from 56% starting utilization at 1.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 30900
+max = 31000

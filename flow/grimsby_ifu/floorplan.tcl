@@ -17,7 +17,7 @@ proc macros_of {master} {
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
-# outline from the netlist
+# cell area of the netlist
 # flops are counted at the size of their scan twin, which replaces them after this step
 set lib_db [ord::get_db]
 set cell_area 0.0
@@ -38,18 +38,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# an endcap at each end of a row and a tap every other tap distance, with the rows cut twice by macros
+# frozen outline
+# the die is given and the core sits one margin inside it. taps are estimated at an
+# endcap at each end of a row and one every other tap distance, to report the
+# utilization that the netlist reaches in this outline
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set tap_master [$lib_db findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
 set tap_count [expr {($core_height / $row_height) * (4 + $core_width / (2 * $tap_distance))}]
-set core_area [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set expected [expr {100.0 * ($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% expected against the %.0f%% start" \
+  $cell_area $macro_area $core_width $core_height $expected [expr {100.0 * $utilization}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

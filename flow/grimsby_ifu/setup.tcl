@@ -55,6 +55,9 @@ set scan_en_free 1
 set utilization 0.56
 set aspect_ratio 1.2
 set core_margin 1.08
+# outline frozen with the RTL, from the 56% start at 1.2:1
+set die_width 192.564
+set die_height 160.92
 set macro_halo 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
