@@ -286,8 +286,8 @@ second cycle after the core side performs the write. A queue above a lowered
 threshold loses nothing and accepts no slot until its occupancy falls below
 the threshold. The effect of the threshold on ride-out and rate is given in
 Grimsby-IFU Specification, section Unit queues. STATUS bits [5:0] are
-registered with the free flags, so they see a pop one cycle late, and bit 6
-follows FAULT. A FAULT bit is set once for each faulting bundle, in the first
+registered with the free flags from the occupancy after each cycle's accepts
+and pop, and bit 6 follows FAULT. A FAULT bit is set once for each faulting bundle, in the first
 cycle the bundle is in S2, and writing 1 clears it. A fault and a clear of
 the same bit in one cycle leave it set.
 

@@ -588,26 +588,32 @@ Unit queues
 Each queue holds ``QUEUE_DEPTH`` entries including its head register, which
 is the ``q_NAME_valid`` and ``q_NAME_data`` output register. It takes two
 writes and one pop per cycle, and each entry sits behind its own clock gate.
-A write into an empty queue goes straight into the head register.
+A slot from R5 goes straight into the head register when the head is empty,
+or is popped in that cycle with the body empty. Write-port register 1's slot
+then goes to the body. ``q_NAME_ready`` selects only the head's next value,
+and no body write depends on it.
 
 The occupancy counts the entries in the queue and the slots accepted into R5
 that have not yet been written. ``free1`` and ``free2`` are registered each
-cycle from the occupancy after that cycle's accepts. ``free1`` is 1 when the
-occupancy is at most ``thr-1``, and ``free2`` when it is at most ``thr-2``,
-with ``thr`` the queue's threshold (2 to ``QUEUE_DEPTH``). A pop is
-registered first and reaches the occupancy one cycle late, to keep
-``q_NAME_ready`` off the flag logic. The flags are therefore one entry
-pessimistic for one cycle after each pop. STATUS bit ``q`` is registered
-with the flags and is 1 when ``free1`` is 0.
+cycle from the occupancy after that cycle's accepts and pop. ``free1`` is 1
+when that occupancy is at most ``thr-1``, and ``free2`` when it is at most
+``thr-2``, with ``thr`` the queue's threshold (2 to ``QUEUE_DEPTH``). A pop
+is ``q_NAME_valid && q_NAME_ready`` and counts in the cycle in which it
+happens, so a ready unit facing an empty head changes nothing. The counts and
+flags with and without the pop are computed from registers ahead of time.
+``q_NAME_ready`` arrives late, so it only selects between them, and the late
+accept count selects after it. STATUS bit ``q`` is registered with the flags and is 1
+when ``free1`` is 0.
 
 The threshold caps the occupancy, so it sets both how long a queue rides out
 its unit's stall and how fast it can run. A slot counts against the
-threshold from its accept in cycle ``a`` until cycle ``a+4`` at the earliest.
-It is written into the queue at the end of ``a+1``, popped at the end of
-``a+2`` at the earliest, and the pop reaches the flags at the end of ``a+3``.
-A queue therefore sustains at most ``thr/4`` slots per clock: about 0.5 at
-threshold 2, and its unit's full rate of one slot per clock from threshold
-4. At two writes a clock, an empty queue whose unit stalls takes
+threshold from its accept in cycle ``a`` until cycle ``a+3`` at the earliest.
+It is written into the queue at the end of ``a+1`` and popped at the end of
+``a+2`` at the earliest, and that pop is in the flags that the accept of
+cycle ``a+3`` reads. A queue therefore sustains at most ``thr/3`` slots per
+clock: about 0.67 at threshold 2, and its unit's full rate of one slot per
+clock from threshold 3.
+At two writes a clock, an empty queue whose unit stalls takes
 ``thr/2`` cycles of writes before the accept refuses it. At the default
 threshold of ``QUEUE_DEPTH`` 17 that ride-out is eight cycles.
 
@@ -948,7 +954,8 @@ interface           delay       input left      output left
 
 The redirect inputs therefore go straight into a register, ``redir_ready`` is
 a flop, and a queue's ready input only selects between holding and advancing
-its head register. Every valid and ready output is its flop ANDed with the
+its head register and between the occupancy, ``free1``, ``free2`` and STATUS
+values computed with and without a pop. Every valid and ready output is its flop ANDed with the
 inverted synchronized reset of its domain, so that no port completes a
 transfer while the logic behind it is in reset.
 

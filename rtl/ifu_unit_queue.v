@@ -120,41 +120,52 @@ module ifu_unit_queue #(
 
   // occupancy against the threshold
   // the count holds every slot accepted into the write-port registers or the
-  // queue. a pop is taken off one cycle late to keep q_ready out of it
-  reg        popped;
+  // queue, less this cycle's pop. q_ready arrives late, so it only selects
+  // between results computed with and without the pop, and the late accept
+  // count selects after it
   reg  [5:0] occupancy;
-  wire [5:0] settled = occupancy - {5'd0, popped};
+  wire       pop = q_valid && q_ready;
   wire [5:0] limit = {1'b0, thresh};
-  wire       room_after0 = settled + 6'd1 <= limit;
-  wire       room_after1 = settled + 6'd2 <= limit;
-  wire       room_after2 = settled + 6'd3 <= limit;
-  wire       room_after3 = settled + 6'd4 <= limit;
+  wire [5:0] occupancy_less1 = occupancy - 6'd1;
+  wire [5:0] occupancy_plus1 = occupancy + 6'd1;
+  wire [5:0] occupancy_plus2 = occupancy + 6'd2;
+  wire       room0 = occupancy <= limit;
+  wire       room1 = occupancy + 6'd1 <= limit;
+  wire       room2 = occupancy + 6'd2 <= limit;
+  wire       room3 = occupancy + 6'd3 <= limit;
+  wire       room4 = occupancy + 6'd4 <= limit;
+
+  wire [5:0] settled0 = pop ? occupancy_less1 : occupancy;
+  wire [5:0] settled1 = pop ? occupancy : occupancy_plus1;
+  wire [5:0] settled2 = pop ? occupancy_plus1 : occupancy_plus2;
+  wire       room_after0 = pop ? room0 : room1;
+  wire       room_after1 = pop ? room1 : room2;
+  wire       room_after2 = pop ? room2 : room3;
+  wire       room_after3 = pop ? room3 : room4;
 
   // acc_count is the late accept, so it only selects among ready results
   always @(posedge clk) begin
     if (rst) begin
-      popped <= 1'b0;
       occupancy <= 6'd0;
       free1 <= 1'b0;
       free2 <= 1'b0;
       at_thresh <= 1'b0;
     end else begin
-      popped <= q_valid && q_ready;
       case (acc_count)
         2'd0: begin
-          occupancy <= settled;
+          occupancy <= settled0;
           free1 <= room_after0;
           free2 <= room_after1;
           at_thresh <= !room_after0;
         end
         2'd1: begin
-          occupancy <= settled + 6'd1;
+          occupancy <= settled1;
           free1 <= room_after1;
           free2 <= room_after2;
           at_thresh <= !room_after1;
         end
         default: begin
-          occupancy <= settled + 6'd2;
+          occupancy <= settled2;
           free1 <= room_after2;
           free2 <= room_after3;
           at_thresh <= !room_after2;
