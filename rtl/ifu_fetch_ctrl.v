@@ -194,13 +194,21 @@ module ifu_fetch_ctrl (
   end
 
   wire [42:0] moved_top = top_all[43*moved_wave +: 43];
-  wire [42:0] moved_span = moved_top - moved_line;
+  wire [2:0] moved_distance = moved_top[2:0] - moved_line[2:0];
   wire [7:0] moved_present = present_all[8*moved_wave +: 8];
   wire [7:0] moved_pending = pending_all[8*moved_wave +: 8];
   wire moved_held = moved_present[moved_line[2:0]] | moved_pending[moved_line[2:0]];
+
+  // target within the eight lines up to top, tested as for a fill
+  wire [39:0] moved_next_group = moved_line[42:3] + 40'd1;
+  wire moved_slot_at_or_below = moved_line[2:0] <= moved_top[2:0];
+  wire moved_same_group = moved_line[42:3] == moved_top[42:3];
+  wire moved_group_below = moved_next_group == moved_top[42:3];
+  wire moved_in_window = moved_slot_at_or_below ? moved_same_group : moved_group_below;
+
   // slots below the first line fetched since the window opened are empty and never requested,
   // so a target there reopens the window instead of waiting on it
-  wire moved_keep = (moved_span[42:3] == 40'd0) & moved_held;
+  wire moved_keep = moved_in_window & moved_held;
 
   // fill input register
   reg fill_in_valid;
@@ -239,8 +247,16 @@ module ifu_fetch_ctrl (
   wire [4:0] check_wave = fill_in_tag[7:3];
   wire [2:0] check_slot = fill_in_tag[2:0];
   wire [42:0] check_top = top_all[43*check_wave +: 43];
-  wire [42:0] check_span = check_top - fill_in_addr;
-  wire check_in_window = check_span < 43'd8;
+
+  // window test without a subtractor behind the wave select
+  // the line lies in the eight below top when its upper bits equal top's with
+  // its slot at or below top's, or equal top's less one with its slot above
+  wire [39:0] check_next_group = fill_in_addr[42:3] + 40'd1;
+  wire check_slot_at_or_below = fill_in_addr[2:0] <= check_top[2:0];
+  wire check_same_group = fill_in_addr[42:3] == check_top[42:3];
+  wire check_group_below = check_next_group == check_top[42:3];
+  wire check_in_window = check_slot_at_or_below ? check_same_group : check_group_below;
+
   wire [7:0] check_pending_row = pending_all[8*check_wave +: 8];
   wire check_written = fill_write & (fill_wave == check_wave) & (fill_slot == check_slot);
   wire check_pending = check_pending_row[check_slot] & ~check_written;
@@ -531,7 +547,7 @@ module ifu_fetch_ctrl (
           redirect_pc <= head_pc;
         end
         if (moved_valid & (moved_wave == WAVE)) begin
-          redirect_distance <= moved_span[2:0];
+          redirect_distance <= moved_distance;
           redirect_keep <= moved_keep;
         end
       end
