@@ -43,7 +43,7 @@ early: $(BUILD_DIR)/4_place.def
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-signoff: all
+signoff: all views
 	signoff run $(CONFIG)
 	$(MAKE) -k checks
 
@@ -76,7 +76,7 @@ NETLIST_MODELS = $(KIT_CELL_MODELS) $(LVT_CELL_MODELS) $(wildcard models/*.v)
 .PHONY: checks equiv equiv-bad scan-chains scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad \
   clock-report clock-report-slow clock-report-fast vt-all gds-vt check-routed
 
-checks: equiv scan-sim xcheck clock-report vt-all check-routed
+checks: equiv scan-sim xcheck clock-report vt-all check-routed check-views
 
 # The kit has models of its RVT cells only. The LVT cells behave alike, so their
 # models are the RVT ones renamed, less the primitives that the RVT files define.

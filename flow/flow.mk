@@ -58,7 +58,8 @@ gds: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/$(DESIGN).png
 eco: $(BUILD_DIR)/7_eco.odb
 
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(FLOW_DIR)/clock.tcl $(LATE_LIB) $(SDC_FILES)
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(FLOW_DIR)/clock.tcl flow/scan_reorder.tcl \
+  $(LATE_LIB) $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/5_cts.log flow/lib/cts.tcl
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl $(LATE_LIB) $(SDC_FILES)
@@ -78,3 +79,5 @@ $(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/6_final.def flow/lib/picture.tcl
 # timing repair on the routed database, outside the default chain
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl $(FLOW_DIR)/eco.tcl $(LATE_LIB) $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/7_eco.log flow/lib/eco.tcl
+
+include flow/views.mk flow/growth.mk flow/integration.mk

@@ -19,6 +19,23 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# hand-off views, committed by make update-views and rebuilt by make views
+[[rebuilt]]
+committed = "views/grimsby_ifu.lef"
+built = "$build/views/grimsby_ifu.lef"
+
+[[rebuilt]]
+committed = "views/grimsby_ifu_ss.lib"
+built = "$build/views/grimsby_ifu_ss.lib"
+
+[[rebuilt]]
+committed = "views/grimsby_ifu_ff.lib"
+built = "$build/views/grimsby_ifu_ff.lib"
+
+[[rebuilt]]
+committed = "views/grimsby_ifu_pins.txt"
+built = "$build/views/grimsby_ifu_pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grimsby_ifu_func.sdc"]

@@ -1,0 +1,168 @@
+==============
+Hand-off views
+==============
+
+``make views`` writes the hand-off views of the block from the routed
+database of the finish stage into ``$(BUILD_DIR)/views``. Nothing in them is
+edited by hand, so a new layout gives new views with the same command, and
+``make update-views`` copies the four committed ones into ``views/``.
+
+=====================  ==============================  ==========================================
+view                   file                            written by
+=====================  ==============================  ==========================================
+routed database        ``grimsby_ifu.odb``, ``.def``   copied from the finish stage
+merged GDS             ``grimsby_ifu.gds``             copied from the GDS merge
+netlist                ``grimsby_ifu.v``               write_verilog, taps, fill and decaps left out
+physical netlist       ``grimsby_ifu_physical.v``      write_verilog with every cell and supply pin
+parasitics             ``grimsby_ifu_slow.spef``,      copied from the finish stage's extraction
+                       ``grimsby_ifu_fast.spef``
+constraints            ``grimsby_ifu_func.sdc``,       write_sdc after each mode's SDC, one session
+                       ``grimsby_ifu_shift.sdc``       a mode
+LEF abstract           ``grimsby_ifu.lef``             the views script (committed)
+Liberty abstracts      ``grimsby_ifu_ss.lib``,         write_timing_model in func, one session a
+                       ``grimsby_ifu_ff.lib``          corner (committed)
+pin order              ``grimsby_ifu_pins.txt``        the views script (committed)
+Vt mix                 ``vt_mix_STAGE.rpt``            the Vt-mix script on 4_place, 5_cts,
+                                                       6_route and 6_final
+=====================  ==============================  ==========================================
+
+The database is in the layout tool's own format, which OpenROAD can't read,
+so the DEF is the copy to exchange. The physical netlist is written with its
+supply connections, because taps and fill have no other pins. The layout
+holds no decap cell.
+
+The mode SDCs hold ``scan_en`` as sign-off does (0 in func, 1 in shift),
+not free as the flow leaves it for hold repair. Port delays keep their
+reference pins at the register nearest each clock's mean arrival.
+
+LEF abstract
+============
+
+The abstract has the outline, every signal pin with its layer and shape, and
+VDD and VSS as pins on the block's own straps, where the top's grid lands:
+29 VDD and 30 VSS straps on M8, 17 VDD and 18 VSS on M9. M1 to M6 are
+blocked over the whole outline. On M7 the script reads the floorplan's
+obstructions of the reserved tracks and leaves each of them open, with one
+M7 spacing (0.032 um) on both sides, so a 0.096 um channel around each of
+the 1,003 reserved tracks is free to the top and the blockage covers exactly
+the block's own two tracks of every three. The routed-layers check finds no
+M7 shape of the block on a reserved track.
+
+The layout tool's ``write_abstract_lef`` was tried first on this database
+and did not serve. By default it blocks M7 with one rectangle over the outline and
+writes the M8 straps as blockage, and with ``-bloat_occupied_layers`` it
+blocks every layer up to M9.
+
+The LEF has no antenna figures on its pins.
+
+Liberty abstracts
+=================
+
+Each abstract is written in a session that holds only its corner's
+libraries and parasitics, from the func SDC less its ``set_driving_cell``
+lines. The abstract has no register pins, so the same step also drops the
+reference pins of the port delays, and port delays count from the clock edge
+at the port.
+
+Each abstract has setup and hold arcs from every input to its clock,
+clock-to-output arcs to every output, minimum period and pulse width on
+``core_clk`` and ``axi_clk``, the clock tree's insertion, and every pin's
+capacitance. ``scan_en`` has its pin and capacitance but no arc, because func
+holds it at 0. The resets have a setup arc to their clock and no hold arc,
+as their exception says. The timing model gives 18,162 um2, the area of its
+cells, and the script replaces it with the outline (30,987 um2), which is
+what the block takes at the top. Leakage is the power report's total at the
+corner, with the macros' typical-only views, so it is an estimate.
+
+=================  ==========  ==========
+figure             SS          FF
+=================  ==========  ==========
+setup arcs         479         479
+hold arcs          477         477
+output arcs        1,272       1,272
+leakage            1.909 mW    1.566 mW
+=================  ==========  ==========
+
+Variants of the SS abstract were written from the same database in scratch
+sessions to see what the SDC changes. The file was byte for byte the same with and
+without ``set_driving_cell`` and with and without any port delay. Without
+the derates the setup and hold arcs moved (``redir_valid`` setup from
+50.4 ps to 27.1 ps, ``ic_fill_error`` hold from 138.7 ps to 119.9 ps) and
+the clock-to-output arcs did not. The checks therefore carry the block's
+5% derates, and a top's derate falls on the output arcs once, as it does on
+a flat path.
+
+Abstract against flat timing
+============================
+
+``make views-compare`` times 20 ports, a few of every interface, at SS
+twice: in the flat routed design with its SS parasitics, and as the SS
+abstract in a wrapper of one instance. Both read the same SDC (the func
+constraints without drivers and reference pins). Slack is in ps. These are
+not sign-off figures: with port delays counted from the clock edge at the
+port, the clock insertion (258 ps mean for ``core_clk`` at SS) falls on the
+outputs' setup and on the inputs' hold.
+
+====================  ==========  ==========  ======  ==========  ==========  ======
+port                  setup,      setup,      diff    hold,       hold,       diff
+                      flat        abstract            flat        abstract
+====================  ==========  ==========  ======  ==========  ==========  ======
+ic_req_valid          -122.5      -123.0      -0.6    380.4       380.2       -0.2
+ic_req_addr[20]       104.2       104.0       -0.2    360.7       360.6       -0.1
+ic_req_ready          428.5       428.5       0.0     -160.6      -160.6      0.0
+ic_fill_valid         393.7       393.7       0.0     -177.2      -177.2      0.0
+ic_fill_data[128]     595.9       595.9       0.0     -161.1      -161.1      0.0
+ic_fill_ready         -108.0      -108.7      -0.6    372.7       372.4       -0.2
+redir_valid           333.1       335.4       2.3     -159.5      -159.5      0.0
+redir_pc[30]          461.9       461.9       0.0     -169.9      -169.9      0.0
+redir_ready           -125.9      -126.5      -0.6    433.2       433.1       -0.1
+q_valu0_valid         -65.3       -65.9       -0.6    403.5       403.5       0.0
+q_salu_data[40]       10.9        10.7        -0.2    355.8       355.7       -0.1
+q_tex_ready           343.8       343.8       0.0     -166.7      -166.7      0.0
+lit0_req_valid        427.5       427.5       0.0     -171.8      -171.8      0.0
+lit0_resp_data[10]    63.2        63.0        -0.2    347.9       347.8       -0.1
+lit1_req_ptr[2]       545.9       545.9       0.0     -164.8      -164.8      0.0
+lit1_req_ready        -121.1      -121.7      -0.6    382.9       382.8       -0.2
+s_axi_awvalid         1038.5      1038.5      0.0     -157.3      -157.3      0.0
+s_axi_wdata[5]        1189.4      1189.4      0.0     -203.2      -203.2      0.0
+s_axi_rdata[17]       591.1       591.0       -0.2    411.2       411.0       -0.2
+s_axi_bvalid          576.1       575.9       -0.2    402.6       402.4       -0.2
+====================  ==========  ==========  ======  ==========  ==========  ======
+
+The abstract is within 0.6 ps of the flat design on every port but one, and
+pessimistic where it differs. The setup arc of ``redir_valid`` is 2.3 ps
+optimistic. Its worst flat path starts on a falling edge and passes a full
+adder whose input slew is 119 ps, where the abstract requires 66.6 ps of
+setup and the flat path needs 68.9 ps. The cause inside the timing model was
+not traced, and a top should leave that margin on the redirect inputs.
+
+The run used the routed database in the build folder (die 192.564 by
+160.92 um, setup +24.8 ps at SS and hold +7.7 ps at FF in the flow's final
+report). From an empty views folder ``make views`` took 137 s in one job and
+42 s with four, most of it in the Vt-mix reports, which read each stage's
+DEF. The Vt mix passed at every stage with no SLVT cell, at 73.5% RVT after
+placement and 77.9% after routing.
+
+Checks
+======
+
+``make check-views`` reads the four committed views once each into the open
+timer (``read_lef`` with the technology LEF, ``read_liberty`` for both
+corners) and the pin order as text, and compares each with the port list of
+``rtl/grimsby_ifu.v`` that Yosys writes as JSON. All four name the 1,118 port
+bits with their directions and nothing else. ``make check-views-bad`` takes
+``ic_req_ready`` out of each view and must see all four fail for that pin
+alone::
+
+  FAIL lef .../bad/grimsby_ifu.lef: 1 missing (ic_req_ready)
+  FAIL liberty .../bad/grimsby_ifu_ss.lib: 1 missing (ic_req_ready)
+  FAIL liberty .../bad/grimsby_ifu_ff.lib: 1 missing (ic_req_ready)
+  FAIL pins .../bad/grimsby_ifu_pins.txt: 1 missing (ic_req_ready)
+  views: 4 views fail
+
+Three builds of the views from the same database gave identical files, and
+sign-off's ``rebuilt`` check passed on the four committed views.
+
+Not checked: no top has placed or routed against the LEF abstract, neither
+netlist was simulated, the mode SDCs were not read back by sign-off, and the
+FF abstract was not compared with flat timing.
