@@ -1,0 +1,503 @@
+=======================
+Grimsby-IFU Integration
+=======================
+
+``grimsby_ifu`` is handed to chip integration as a hard block. It is the
+bundle fetch and slot-steering unit of one shader core, closed flat on ASAP7
+with RVT and LVT cells only at 1.05 GHz (``core_clk`` period 0.952 ns) at the
+SS corner. The routed block holds 92,888 standard cells and 12 SRAM macros.
+Its ports and their protocols are specified in Ports and Registers, and its
+function in Grimsby-IFU Specification.
+
+The block is signed off. The whole sign-off run on the layout built from
+commit 0a7ab6d ended in ``SIGNOFF PASS`` with 28 checks passed (Run records,
+Final sign-off). Every figure below comes from that run unless its table or
+sentence names one of the project's own reports, and those reports were run
+on the same routed layout. ``make views`` writes the hand-off views from the
+routed database, among them the LEF and Liberty abstracts and the pin order.
+
+
+Outline and layers
+==================
+
+The die is a rectangle of 192.564 um by 160.92 um (30,987 um2) with its
+origin at the lower-left corner, in orientation R0. The core sits 1.08 um
+inside every edge (190.404 um by 158.76 um). Signals route on M1 to M7. M8 and
+M9 carry the block's supply grid only, and its supply pins are on M9. The top
+may route over the outline on the reserved M7 tracks only (see Reserved M7
+tracks), and its own supply grid lands on the M9 pins (see Supply).
+
+The 12 macros stand inside the outline against the core's edges, four
+``fakeram7_128x64`` in each north corner and two ``fakeregfile_128x64`` at
+each end of the middle band. Their placement is given in Grimsby-IFU
+Specification, section Floorplan.
+
+
+Pins
+====
+
+Every signal pin is a rectangle on M4 (west and east edges) or M5 (north and
+south edges) that reaches 0.084 um into the outline from the die edge and is
+0.024 um wide. Pins stand on the routing tracks of their layer (0.048 um
+pitch) and at least four tracks (0.192 um) apart. The table below was read
+from the routed layout's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 8 8 32
+
+   * - edge
+     - interfaces
+     - pins
+     - layer
+     - span along the edge
+   * - north
+     - ``ic_req_`` (56), ``ic_fill_`` (313)
+     - 369
+     - M5
+     - x 51.036 to 143.964 um
+   * - south
+     - ``lit0_``
+     - 78
+     - M5
+     - x 4.764 to 19.548 um
+   * - south
+     - ``q_*``, six queues of 66
+     - 396
+     - M5
+     - x 48.156 to 144.348 um
+   * - south
+     - ``lit1_``
+     - 78
+     - M5
+     - x 172.380 to 187.164 um
+   * - east
+     - ``redir_``
+     - 54
+     - M4
+     - y 102.108 to 113.052 um
+   * - west
+     - ``s_axi_``
+     - 106
+     - M4
+     - y 11.100 to 31.260 um
+   * - west
+     - clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``
+     - 37
+     - M4
+     - y 102.108 to 113.244 um
+
+The pin placer chose the order of the pins within each edge's span, so the
+bits of one bus are not in index order and the six queues' pins interleave.
+The top must take every pin's position from the pin order view in
+``views/``, which ``make views`` writes from the routed database with each
+pin's edge, layer, position and order along its edge.
+
+========================  ========  =====  ==================
+pin                       edge      layer  centre
+========================  ========  =====  ==================
+``axi_clk``               west      M4     y 102.108 um
+``axi_rst_n``             west      M4     y 102.300 um
+``core_rst_n``            west      M4     y 102.492 um
+``core_clk``              west      M4     y 105.948 um
+========================  ========  =====  ==================
+
+
+Reserved M7 tracks
+==================
+
+M7 runs vertically on a 0.064 um pitch, with its tracks at x = 0.016 um +
+0.064 um * n from the die's west edge (3,009 tracks over the outline). One
+track in three belongs to the core's writeback buses. These are the tracks of
+phase 0, at x = 0.016 um + 0.192 um * k for k from 0 to 1,002 (1,003
+tracks). Each is blocked over the full height of the die by an obstruction
+of the M7 wire width (0.032 um), and the block has no wire, pin or via
+enclosure on any of them. ``make check-routed`` confirms this on the
+routed layout (1,003 of 3,009 tracks blocked, 45,126 M7 shapes checked).
+
+The top may route on these tracks at the minimum M7 width of 0.032 um, from
+the north edge to the south edge. A wider wire would break the spacing to
+the block's own wires on the neighbouring tracks, 0.064 um away. The top's
+wires on these tracks must have no via inside the outline, because a V6 would
+land on the block's M6 wiring and a V7 on its M8 straps. The block keeps the
+other two tracks of every three, and its M5 to M8 via stacks stand on them.
+
+
+Supply
+======
+
+The block's supply pins are its M9 straps. M8 joins them to the lower grid,
+and M8 has no pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 8 24 24 16
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - VDD centres
+     - VSS centres
+     - extent
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - x = 8.48 + 10.8 k, k from 0 to 16 (17 straps)
+     - x = 3.08 + 10.8 k, k from 0 to 17 (18 straps)
+     - y 1.071 to 159.849
+   * - M8
+     - horizontal
+     - 1.0
+     - 5.4
+     - y = 5.143 + 5.4 k, k from 0 to 28 (29 straps)
+     - y = 2.443 + 5.4 k, k from 0 to 29 (30 straps)
+     - x 2.164 to 190.636
+
+Widths, pitches and positions are in um, read from the routed layout's DEF,
+and the pitch is that of one net. The top's grid must join every one of the
+35 M9 straps. Below M8 the grid has M5 and M6 straps and M1 and M2 rails, as
+described in Grimsby-IFU Specification, section Floorplan.
+
+Static IR drop
+--------------
+
+The sign-off computed the static drop at the typical corner (0.7 V) at the
+workload's power of 100.0 mW, about 143 mA on each net, with the
+specification's 1.5 mW allowed for each macro. It held every M9 strap at the
+ideal supply over its whole length.
+
+=====  ================  =====================  ================
+net    block's drop      share of the 3% limit  left for the top
+=====  ================  =====================  ================
+VDD    1.65% (11.5 mV)   55%                    1.35% (9.5 mV)
+VSS    1.50% (10.5 mV)   50%                    1.50% (10.5 mV)
+=====  ================  =====================  ================
+
+The specification's limit of 3% holds for the chip, and the drops of the
+levels add. The top's grid must therefore deliver the block's current to the
+worst point of every M9 strap within the drop left in the table. The worst
+point inside the block is the supply pin of the east literal store's upper
+macro (``u_literal_store1.u_macro1.u_macro``). Both drops rest on macro power
+that is an estimate.
+
+
+Clocks
+======
+
+Both clocks enter on the west edge. ``axi_clk`` is ``core_clk`` divided by two
+in the core's clock controller, outside the block, and must reach its pin
+with every rising edge on a rising edge of ``core_clk`` at the ``core_clk``
+pin. The block times the paths between the two clocks as synchronous, with no
+synchronizer, so any skew between the two pins comes out of their slack.
+
+============  ===========  ============  =================  ================
+clock         func period  shift period  setup uncertainty  hold uncertainty
+============  ===========  ============  =================  ================
+``core_clk``  0.952 ns     10 ns         30 ps              8 ps
+``axi_clk``   1.904 ns     10 ns         55 ps              8 ps
+============  ===========  ============  =================  ================
+
+Insertion delay
+---------------
+
+Each clock pin drives its own tree, and the two share no cell. The
+``axi_clk`` root was padded to ``core_clk``'s mean insertion at the fast
+corner. The port budgets count from the mean clock arrival at the block's
+registers, so a top register that talks to a port is balanced when its clock
+arrives that much after the block's pin. The macros are clocked from the
+register tree and talk only to registers inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 10 19 19
+
+   * - pins
+     - source
+     - count
+     - SS mean (range)
+     - FF mean (range)
+   * - ``core_clk`` registers
+     - sign-off
+     - 18,596
+     - 257.7 (245.9 to 273.4)
+     - 156.8 (147.7 to 166.5)
+   * - ``core_clk`` port registers
+     - clock report
+     - 1,122
+     - 261.0 (248.0 to 274.6)
+     - 159.0 (149.3 to 166.6)
+   * - ``core_clk`` macro clock pins
+     - clock report
+     - 16
+     - 274.3 (266.0 to 284.9)
+     - 165.1 (158.9 to 170.1)
+   * - ``axi_clk`` registers
+     - sign-off
+     - 113
+     - 261.7 (260.6 to 262.8)
+     - 156.6 (155.5 to 157.8)
+   * - ``axi_clk`` port registers
+     - clock report
+     - 110
+     - 261.7 (260.7 to 262.7)
+     - 156.4 (155.5 to 157.5)
+
+Times are in ps from the clock pin. The clock report (``make clock-report``)
+takes each pin's arrival midway between its early and late arrival, and
+counts as port registers those on a path from or to a port.
+
+The spread of ``core_clk`` arrivals over all registers is 27.5 ps at SS and
+18.8 ps at FF, and ``axi_clk``'s is 2.2 ps. The port registers of ``core_clk``
+lie within 15.6 ps of the mean at SS and 9.7 ps at FF, against the
+sign-off's limit of 47.6 ps. The worst clock-pin slew is 27.4 ps at the
+typical corner.
+
+Skew between the clock pins
+---------------------------
+
+The sign-off timed both clock pins as rising together. ``make
+crossing-report`` measures the register paths between the two clocks on the
+routed layout, one corner a session, and gives the margin for any skew that
+the top leaves between the pins. The slack includes the 8 ps of hold
+uncertainty and the 5% derates.
+
+===========================  =========  ===========  ==========
+direction                    endpoints  setup at SS  hold at FF
+===========================  =========  ===========  ==========
+``core_clk`` to ``axi_clk``  46         +313.4 ps    +30.6 ps
+``axi_clk`` to ``core_clk``  448        +135.6 ps    +31.4 ps
+===========================  =========  ===========  ==========
+
+A late ``axi_clk`` pin costs hold into ``axi_clk`` and setup out of it, and an
+early one costs the other two. The ``axi_clk`` pin may therefore rise at most
+30.6 ps after the ``core_clk`` pin and at most 31.4 ps before it, and the top
+must keep the two within that window at every corner. The worst of these
+paths lie in the AXI handshake of the control registers.
+
+
+Resets
+======
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at their
+pins. Each passes two plain flops of its own domain, so assertion and release
+both reach the logic at a clock edge. The control registers reset
+synchronously, and the datapath registers without a reset are qualified by
+valid bits that have one. When the raw reset is first sampled low at edge
+``k``, the logic is in reset at every edge from ``k+2`` to ``j+1``, where
+``j`` is the first edge that samples it high again.
+
+The reset is ORed into every clock-gate enable, and every valid bit of the
+six pipeline stages, the queues, the literal store and the request and fill
+registers resets directly. One edge in reset therefore clears the whole
+pipeline at once, and its depth adds nothing to the time a reset must be
+held. The raw reset must stay low for at least two cycles of its own clock,
+with that clock running, so that one edge samples it cleanly wherever its
+asynchronous edge falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - reset
+     - clock
+     - held low for at least
+     - ports ready again
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 2 cycles (1.904 ns in func)
+     - after edge ``j+2``
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 2 cycles (3.808 ns in func, 4 ``core_clk`` cycles)
+     - after ``axi_clk`` edge ``j+2``
+
+In shift mode both clocks run at 10 ns, so each reset is held for 20 ns. The
+testbench holds every reset for eight ``core_clk`` cycles or more, so the
+two-cycle minimum rests on the synchronizer's design and no run applies it.
+
+A reset of one domain alone does the following at the ports. The exact edges
+are given in Ports and Registers, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - seen at the ports
+   * - core alone
+     - Every core valid and ready output is 0 from edge ``k+1`` until edge
+       ``j+2``, so the last transfer before the reset completes at edge
+       ``k+1``. Requests, queue entries, literals and responses in flight are
+       lost, and every register returns to its reset value, so weights and
+       thresholds must be written again. The AXI readies fall at the first
+       ``axi_clk`` edge at or after ``core_clk`` edge ``k+2``, and an access
+       taken at that edge or already in progress completes with SLVERR and
+       read data 0. The AXI readies return at the first ``axi_clk`` edge at
+       or after ``core_clk`` edge ``j+3``. After edge ``j+2``,
+       ``ic_fill_ready``, ``redir_ready`` and both ``litP_req_ready`` are 1
+       and every valid is 0. Fills for requests made before the reset are
+       accepted, dropped and counted in DROPPED.
+   * - AXI alone
+     - ``s_axi_awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
+       are 0 from ``axi_clk`` edge ``k+1`` until edge ``j+2``. An access in
+       progress is abandoned without a response, although a write that had
+       already passed to the core side takes effect. The core ports keep
+       running and the registers keep their values.
+
+
+Scan
+====
+
+Full scan uses 16 chains, chain ``n`` from ``scan_in[n]`` to
+``scan_out[n]``. Chain 15 holds the ``axi_clk`` flops and chains 0 to 14 the
+``core_clk`` flops. Shift mode runs both clocks at 10 ns (100 MHz) with
+``scan_en`` at 1. ``scan_en`` is also the test enable of every clock gate, so
+every register shifts, and it must be 0 in functional mode. In the routed
+layout's final report it drives 18,815 pins through a tree of 4,055 buffers
+and inverters in 15 levels.
+
+======  ==========  ======  =========
+chain   clock       flops   inverting
+======  ==========  ======  =========
+0       core_clk    1,240   no
+1       core_clk    1,240   no
+2       core_clk    1,239   yes
+3       core_clk    1,240   no
+4       core_clk    1,239   yes
+5       core_clk    1,240   no
+6       core_clk    1,240   no
+7       core_clk    1,239   yes
+8       core_clk    1,240   no
+9       core_clk    1,239   yes
+10      core_clk    1,240   no
+11      core_clk    1,239   yes
+12      core_clk    1,240   no
+13      core_clk    1,239   yes
+14      core_clk    1,240   no
+15      axi_clk     111     yes
+======  ==========  ======  =========
+
+The chains hold 18,705 scan flops. An inverting chain delivers at
+``scan_out`` the complement of the bits shifted in. The table is the stitch
+report of the placed layout, and ``make scan-chains`` matched it to the
+routed layout and ``make scan-sim`` shifted through all 16 chains.
+
+The four reset synchronizer flops (``u_reset_sync_core`` and
+``u_reset_sync_axi``, two each) are the only flops off the chains. The macros
+are not reached by scan.
+
+
+Port budgets
+============
+
+The block was closed to these budgets. Each is the delay outside the block,
+counted from the mean clock arrival at the block's registers (see Insertion
+delay), with a minimum of 0 on every port. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 46
+
+   * - interface
+     - edge
+     - clock
+     - input and output delay
+   * - ``ic_req_``, ``ic_fill_``
+     - north
+     - core_clk
+     - 380 ps
+   * - ``q_*``
+     - south
+     - core_clk
+     - 475 ps
+   * - ``lit0_``, ``lit1_``
+     - south
+     - core_clk
+     - 430 ps
+   * - ``redir_``
+     - east
+     - core_clk
+     - 520 ps
+   * - ``s_axi_``
+     - west
+     - axi_clk
+     - 760 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - west
+     - core_clk
+     - 476 ps in func, 5,000 ps in shift
+   * - ``core_rst_n``, ``axi_rst_n``
+     - west
+     - own clock
+     - 0 ps, bounded by one ``core_clk`` period (952 ps in func) into the
+       first synchronizer flop, with no hold check
+
+Shift mode keeps the functional budgets on the other ports. The worst setup
+slack in func is +35.7 ps at SS, and the worst hold slack in either mode is
++4.4 ps at FF (``scan_in[5]`` into chain 5). The chip has not been timed flat
+with the block, so the hold margin that the block keeps in the chip is
+unchecked.
+
+
+Power, macros and cells
+=======================
+
+The power on the testbench's workload run (7.92 us at 0.952 ns, resident
+loops on all 32 waves) is an estimate of 100.0 mW at the typical corner.
+
+===========================  ========
+part                         mW
+===========================  ========
+macros                       65.0
+sequential cells             18.7
+combinational cells          8.3
+clock tree                   8.0
+total                        100.0
+of it leakage                1.6
+===========================  ========
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The macros' power is what their Liberty and the 1.5 mW allowance
+give.
+
+Both macro types, ``fakeram7_128x64`` (8, fetch buffers) and
+``fakeregfile_128x64`` (4, literal stores), have typical-only timing and
+power views. The block derates them by 10% at every corner, and every path
+through them, the power and the IR drop are estimates. They have no layout,
+so the block's GDS holds them as empty cells that the chip's GDS must fill.
+
+No SLVT cell is used. The Vt mix of each stage (``make vt-all``) counts
+every cell but taps, fill and macros.
+
+==========  ======  ======  ====  =========
+stage       RVT     LVT     SLVT  RVT share
+==========  ======  ======  ====  =========
+placement   62,257  22,490  0     73.5%
+clock tree  70,754  20,552  0     77.5%
+routed      72,336  20,552  0     77.9%
+final       72,336  20,552  0     77.9%
+==========  ======  ======  ====  =========
+
+The routed layout's final report counts 86,478 logic cells, 5,271 hold
+buffers, 1,029 clock buffers and inverters and 110 clock gates, beside 3,466
+taps. The merged GDS holds no SLVT cell (``make gds-vt``).
+
+
+Open items
+==========
+
+* The macros' views are typical-only, so timing through them, the power and
+  the IR drop are estimates. The macros have no layout in the block's GDS.
+* The block has 92,888 cells after the clock tree and hold repair, above
+  the plan's 85,000.
+* With mixed bundles the all-or-none accept blocks at the head of each port,
+  and the sustained rate is 5,999 slots per 1,000 cycles. Ports that name
+  disjoint queues reach 6,000.
+* The two-cycle reset minimum is not exercised by any run, and the chip has
+  not been timed flat with the block.
+* The ECO stage (``make eco``) is written but stays outside the default
+  flow, and the fill-error reset mutant survives because no port can
+  observe it.
