@@ -94,19 +94,38 @@ Each run is selected with ``+test=NAME``.
      - checks
      - covers
    * - workload
-     - Resident loops on all 32 waves with six drains always ready. Port 0's
-       waves name only valu0, sfu and salu, port 1's only valu1, tex and exp,
-       so the accept never couples the ports. Prints ``FIGURE
-       slots_per_kcycle`` over a 2,000-cycle steady window and requires no
-       line request in it. Then sfu and tex stall together for
-       QUEUE_DEPTH/2 cycles and no queue may run empty. The balanced mix
-       follows, with its rate printed as ``balanced mix: N slots per 1000
-       cycles``. Then two identical starts from a core reset park all waves,
-       release them together, and take one snapshot each, 12 and 12 +
-       QUEUE_DEPTH cycles after the release. The difference of their
-       SNAP_SLOTS sums over the difference of their SNAP_CYCLES gives
-       ``FIGURE burst_slots_per_kcycle``. This run gives the activity for
-       power.
+     - Resident loops on all 32 waves with six drains always ready, in three
+       parts. The split mix comes first. Port 0's waves name only valu0, sfu
+       and salu, port 1's only valu1, tex and exp, so the accept never
+       couples the ports. It prints ``FIGURE split_slots_per_kcycle`` over a
+       2,000-cycle window with no line request in it. Then sfu and tex stall
+       together for QUEUE_DEPTH/2 cycles and no queue may run empty.
+
+       The mixed workload follows and gives ``FIGURE slots_per_kcycle``. Every
+       wave ``w`` of both ports loops over six four-slot bundles that rotate
+       through three templates (valu0, valu1, sfu, tex; salu, exp, valu0,
+       valu1; sfu, tex, salu, exp) from template ``w mod 3``, with the loop
+       branch on a salu slot of the last bundle. Each port therefore offers
+       every queue one sixth of its slots (4 of the 24 slots of a loop). Any
+       two of these bundles name at least two queues in common, so both ports'
+       bundles compete for room in every cycle. The figure is the slots
+       delivered per 1,000 cycles, to one decimal, over a window of 10,000
+       cycles that starts 800 cycles after the launches are queued at the
+       redirect port. The window must see no line request. The testbench
+       counts the slots that each port offers to each queue from the templates
+       of the bundles whose first slot it takes in the window, and each count
+       must lie within 1% of a sixth of that port's slots. It prints, for each
+       queue, the slots offered and delivered, the starved cycles (head valid
+       low while the drain is ready) and the first eight of them. With
+       ``+trace_mixed`` it also prints one line per cycle of the window with
+       the cycle number, the time of the clock edge that ends it and every
+       queue's valid and ready.
+
+       Last, two identical starts from a core reset park all waves, release
+       them together, and take one snapshot each, 12 and 12 + QUEUE_DEPTH
+       cycles after the release. The difference of their SNAP_SLOTS sums
+       over the difference of their SNAP_CYCLES gives ``FIGURE
+       burst_slots_per_kcycle``. This run gives the activity for power.
      - throughput, R3 resident loops
    * - latency
      - A launch on an idle port on each port and at several word offsets.
@@ -215,14 +234,13 @@ Each run is selected with ``+test=NAME``.
 Known limitations
 -----------------
 
-The balanced mix, in which each four-slot bundle names four of the six
-queues, delivers a little under six slots per clock. Both ports have valid
-bundles all the time, but when one port's bundle names a full queue the
-all-or-none accept takes only the other port's, and for some tens of cycles
-the queues that the refused bundles also name are fed by one port alone.
-The two valu queues then run empty for a cycle now and then. This is the
-head-of-line blocking of the accept, and the run prints the rate without
-holding it to a limit.
+The mixed workload couples the ports through the all-or-none accept. When
+one port's bundle names a full queue, only the other port's bundle is
+accepted, and the queues that the refused bundle also names are fed by one
+port alone until it is accepted, so a queue can run empty for a cycle. The
+run prints the figure and the starved cycles as measured and holds neither to
+a limit. Sign-off compares the figure with the specification's six slots per
+clock.
 
 The split mix must still use salu on port 1, because the branch that closes
 a loop is a salu slot. Port 1's loops are seven bundles with the branch in

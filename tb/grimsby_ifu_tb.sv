@@ -218,6 +218,17 @@ module grimsby_ifu_tb;
   bit log_order;
   int order_log [2][$];
 
+  // mixed-workload window, counted at the ports
+  localparam int STARVED_SHOWN = 8;
+  longint window_from;
+  longint window_to;
+  bit trace_mixed;
+  longint window_offered [6][2];
+  longint window_delivered [6];
+  longint window_starved [6];
+  longint starved_first [6][STARVED_SHOWN];
+  longint window_requests;
+
   // literal collector
   typedef struct {
     int port;
@@ -363,6 +374,14 @@ module grimsby_ifu_tb;
     end
     track_gap = 0;
     log_order = 0;
+    window_from = -1;
+    window_to = -1;
+    window_requests = 0;
+    for (int q = 0; q < 6; q++) begin
+      window_offered[q] = '{0, 0};
+      window_delivered[q] = 0;
+      window_starved[q] = 0;
+    end
     order_log[0].delete();
     order_log[1].delete();
     lit_delay_max = 0;
@@ -496,6 +515,9 @@ module grimsby_ifu_tb;
       first_valid[w] = cycle;
     if (e.first)
       bundles_seen[w]++;
+    if (e.first && !e.fault && in_window())
+      for (int i = 0; i < e.bundle.slots; i++)
+        window_offered[e.bundle.queue[i]][port]++;
     if (e.fault)
       expected_fault[w] = 1;
     if (e.literal_valid) begin
@@ -532,6 +554,10 @@ module grimsby_ifu_tb;
   endfunction
 
   // per-cycle agents, all acting on the falling edge of core_clk
+
+  function automatic bit in_window();
+    return cycle >= window_from && cycle < window_to;
+  endfunction
 
   function automatic bit drain_ready(int q);
     if (force_stall[q])
@@ -587,6 +613,29 @@ module grimsby_ifu_tb;
           starved[q]++;
       end
     end
+  endtask
+
+  // pops and starved cycles of the window, and the optional per-cycle trace
+  task automatic window_monitor();
+    string line;
+    if (!in_window() || core_rst_n !== 1'b1)
+      return;
+    for (int q = 0; q < 6; q++)
+      if (q_ready[q] && q_valid[q] === 1'b1)
+        window_delivered[q]++;
+      else if (q_ready[q]) begin
+        if (window_starved[q] < STARVED_SHOWN)
+          starved_first[q][window_starved[q]] = cycle;
+        window_starved[q]++;
+      end
+    if (!trace_mixed)
+      return;
+    if (cycle == window_from)
+      $display("mixed trace: cycle, edge (ns) that ends it, then valid and ready of valu0 valu1 sfu tex salu exp");
+    line = $sformatf("mixed trace %0d %0.3f", cycle, $realtime + period_ns / 2.0);
+    for (int q = 0; q < 6; q++)
+      line = {line, $sformatf(" %s %0d%0d", queue_name(q), q_valid[q] === 1'b1, q_ready[q])};
+    $display("%s", line);
   endtask
 
   task automatic literal_ports();
@@ -698,6 +747,8 @@ module grimsby_ifu_tb;
         request_log.push_back(logged);
       end
       requests++;
+      if (in_window())
+        window_requests++;
       wave_requests[w]++;
       outstanding_lines[w]++;
       if (outstanding_lines[w] > outstanding_max)
@@ -784,6 +835,7 @@ module grimsby_ifu_tb;
     if (!finished) begin
       reset_monitor();
       drains();
+      window_monitor();
       literal_ports();
       redirect_driver();
       responder();
@@ -1155,18 +1207,65 @@ module grimsby_ifu_tb;
       error($sformatf("%s: resident loops made %0d line requests in the steady window", what, requests - start_requests));
   endtask
 
+  // the offer is counted from the templates of the bundles whose first slot is taken in the window
+  localparam int MIXED_WARMUP = 800;
+  localparam int MIXED_WINDOW = 10000;
+
+  task automatic mixed_rate(output real rate);
+    longint offered [2] = '{0, 0};
+    longint delivered = 0;
+    string starved_text;
+    for (int q = 0; q < 6; q++) begin
+      window_offered[q] = '{0, 0};
+      window_delivered[q] = 0;
+      window_starved[q] = 0;
+    end
+    window_requests = 0;
+    window_from = cycle + MIXED_WARMUP;
+    window_to = window_from + MIXED_WINDOW;
+    while (cycle <= window_to)
+      step();
+
+    // summary per queue
+    for (int q = 0; q < 6; q++) begin
+      offered[0] += window_offered[q][0];
+      offered[1] += window_offered[q][1];
+      delivered += window_delivered[q];
+    end
+    rate = real'(delivered) * 1000.0 / MIXED_WINDOW;
+    $display("mixed workload: %0d slots in %0d cycles, cycles %0d to %0d", delivered, MIXED_WINDOW, window_from,
+             window_to - 1);
+    for (int q = 0; q < 6; q++) begin
+      starved_text = "";
+      for (int k = 0; k < STARVED_SHOWN && k < window_starved[q]; k++)
+        starved_text = {starved_text, k == 0 ? ", first in cycles" : "", $sformatf(" %0d", starved_first[q][k])};
+      $display("  %s: offered %0d by port 0 and %0d by port 1, %0d delivered, %0d starved%s", queue_name(q),
+               window_offered[q][0], window_offered[q][1], window_delivered[q], window_starved[q], starved_text);
+    end
+
+    // each port offers every queue a sixth of its slots, within 1% for the bundles cut at the window's ends
+    for (int p = 0; p < 2; p++)
+      for (int q = 0; q < 6; q++)
+        if (window_offered[q][p] * 600 < offered[p] * 99 || window_offered[q][p] * 600 > offered[p] * 101)
+          error($sformatf("mixed workload: port %0d offered %s %0d of its %0d slots, not a sixth", p, queue_name(q),
+                          window_offered[q][p], offered[p]));
+    if (window_requests != 0)
+      error($sformatf("mixed workload: resident loops made %0d line requests in the steady window", window_requests));
+  endtask
+
   task automatic run_workload();
     longint rate;
+    real mixed;
     longint starved_before [6];
     longint slots [2];
     longint cycles_value [2];
     cycle_limit = 60000;
 
-    // sustained rate, port 0 on valu0, sfu and salu, port 1 on valu1, tex and exp
+    // split rate, port 0 on valu0, sfu and salu, port 1 on valu1, tex and exp
     build_split_workload();
     launch_workload();
     steady_rate("split mix", rate);
-    $display("FIGURE slots_per_kcycle %0d", rate);
+    $display("FIGURE split_slots_per_kcycle %0d", rate);
 
     // the queues are full at this load, so a stall of half the queue depth on one unit of
     // each port costs those units' own slots and leaves no other queue empty; every stall
@@ -1189,12 +1288,11 @@ module grimsby_ifu_tb;
     final_checks();
     wait_responder_idle();
 
-    // balanced mix, each bundle naming four of the six queues; head-of-line blocking across
-    // the ports keeps it a little under six slots a clock
+    // sustained rate, both ports naming every queue with equal shares
     build_workload();
     launch_workload();
-    steady_rate("balanced mix", rate);
-    $display("balanced mix: %0d slots per 1000 cycles", rate);
+    mixed_rate(mixed);
+    $display("FIGURE slots_per_kcycle %.1f", mixed);
     stop_loops();
     final_checks();
 
@@ -2801,6 +2899,7 @@ module grimsby_ifu_tb;
     agents_init();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    trace_mixed = $test$plusargs("trace_mixed");
     reset_all();
     begin
       bit [31:0] info;
