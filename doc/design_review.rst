@@ -7,9 +7,11 @@ and who had only the requirements and the plan. Each finding below was shown
 with a failing case, and the plan was changed for every one of them. No target
 was relaxed. R1 to R10 come from the first review. R11 to R14 come from a
 second review of the changed plan, and their fixes are part of the
-specification. R15 to R21 are faults found later, by the model checking, the
-trial placement and the testbench, and their fixes are in the specification
-and the RTL.
+specification. R15 to R24 are faults found later, by the model checking, the
+trial placement, the sign-off runs and the testbench, and their fixes are in
+the specification and the RTL. R25 to R30 come from a review of the changed
+Unit queues section, in which a pop counts in its own cycle, by a reviewer
+who had only the requirements and the specification.
 
 Bench runs are named as in Verification, section Runs. Sign-off checks are
 named by the group that reports them. The model runs are those of Model
@@ -259,14 +261,73 @@ its counterexample.
        access in the first cycle after each reset
    * - R24
      - The testbench's mixed sustained workload, in which each bundle names
-       four of the six queues: for about 40 cycles only one bundle a cycle
-       was accepted, because the other port's next bundle named a full
-       queue, and the two vector ALU queues ran empty for one cycle. The
-       run delivered 5,999 slots per 1,000 cycles.
+       four of the six queues: salu and exp sat one entry below their
+       threshold with ``free2`` low although each popped every cycle, since a
+       pop reached the occupancy a cycle late. Both ports' heads named them,
+       the accept took one bundle a cycle, the bundles behind the refused ones
+       waited, and the two vector ALU queues ran empty for one cycle. The run
+       delivered 5,999.8 slots per 1,000 cycles.
      - medium
-     - None in the design: the all-or-none accept with no skid is the plan's
-       stated risk. The sustained figure is measured on a workload whose
-       ports name disjoint queues, and the mixed workload's figure is
-       printed beside it and listed in Verification as a limitation.
-     - ``workload``: ``FIGURE slots_per_kcycle`` and the printed mixed
-       figure
+     - A pop counts in the cycle in which it happens. The counts and flags
+       with and without it are computed from registers, and the queue's ready
+       input and then the accept count select between them (Unit queues).
+       The accept rule is unchanged.
+     - ``workload``: ``FIGURE slots_per_kcycle`` over 10,000 cycles of the
+       mixed workload, with each queue's starved cycles (run records,
+       Sustained rate on mixed traffic)
+   * - R25
+     - Review of the changed Unit queues section: a pop taken from the ready
+       input alone lowers the count while the head is empty and the unit is
+       ready. At threshold 17 with two slots a cycle, the count trails the
+       stored slots by two after two cycles, and in cycle 9 an 18th slot is
+       accepted into 17 entries.
+     - medium
+     - A pop is ``q_NAME_valid && q_NAME_ready``, so a ready unit facing an
+       empty head changes nothing.
+     - Every run holds each drain ready while its queue is empty, and the
+       model checks every slot; the checks of R26 and R28
+   * - R26
+     - Same review: the specification let a slot go straight into the head
+       only when the queue was empty. A single-slot stream whose head is
+       popped while the next slot arrives then leaves a one-cycle bubble, and
+       a queue at threshold 3 runs at 0.75 slots a clock, not 1.
+     - medium
+     - A slot from R5 goes into the head when the head is empty or is popped
+       in that cycle with the body empty, and the ready input selects only the
+       head's next value.
+     - The single-slot stream check (Verification, Runs)
+   * - R27
+     - Same review: the rules do not give six slots a clock for every mix.
+       With bundles that each name four random queues, a queue drifts empty
+       while both ports wait on a full one; a model of the rules gave 5,807
+       slots per 1,000 cycles, and more depth only narrows the gap.
+     - medium
+     - None in the design: a refused bundle holds its port, which the plan
+       states as a risk. The specification claims six slots a clock for mixes
+       in which every queue gets an equal share of each wave's loop, and the
+       bench prints a second such mix with other queue sets per wave.
+     - ``workload``: ``FIGURE slots_per_kcycle`` and ``FIGURE
+       shuffled_slots_per_kcycle`` (run records, Sustained rate on mixed
+       traffic)
+   * - R28
+     - Same review: the rate claim of ``thr/3`` and the threshold's effect
+       are given but not tested at a low threshold.
+     - low
+     - No design change.
+     - The low-threshold rate check (Verification, Runs)
+   * - R29
+     - Same review: the head's clock-gate enable and the flag registers now
+       both depend on the ready input, which has 389 ps after its 475 ps
+       input delay, less the gate's own setup.
+     - low
+     - No design change. The counts are computed ahead, so the ready input
+       meets two multiplexers before a register.
+     - Sign-off ``slack`` and ``ports`` at SS on every ``q_*_ready`` path
+   * - R30
+     - Same review: a threshold lowered below the occupancy does not cap it
+       at once, since the flags of the write cycle still use the old value.
+     - low
+     - No design change. Ports and Registers states that the new threshold
+       governs from the second cycle after the write and that the queue drains
+       below it before it accepts again.
+     - The lowered-threshold check (Verification, Runs)

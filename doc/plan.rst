@@ -376,6 +376,16 @@ Priority resets to port 0. It passes to B when A is accepted and B is valid
 and refused. Otherwise it stays, so a refused priority port keeps it until it
 is accepted.
 
+With every unit ready, the two ports deliver up to eight slots a clock while
+the queues have room, and six a clock sustained, one for each queue, when
+every queue gets the same share of the slots of each wave's loop and the
+waves' queue sets recur in step, as in the testbench's mixed workload. A
+refused bundle holds its port, and the bundles behind it wait even when they
+name only queues with room. Where the queue sets differ from wave to wave, a
+queue at its threshold that both ports' heads name now and then lets another
+queue run empty for a cycle, and bundles whose queue sets drift lose more
+(review table R27).
+
 In a cycle where both ports are accepted, port 0's slots come before port 1's
 in every queue. When only one port is accepted, its slots go first. Within a
 port the slots go in slot order. Write-port register 0 of a queue takes the
