@@ -88,6 +88,9 @@ set clock_memory_buffer BUFx12f_ASAP7_75t_L
 set memory_buffer_gap 2.0
 set clock_wire_layer M5
 set setup_margin 0
+# hold is repaired to 10 ps past the 8 ps uncertainty, because the repair times estimated wires
+# with both corners in one session and takes the port budgets from another reference register.
+# Sign-off has found the worst hold end, a scan_in path, 6 to 9 ps below the flow's figure.
 set hold_margin 10
 set scan_enable_port scan_en
 

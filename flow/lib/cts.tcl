@@ -5,6 +5,9 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock.tcl
 
+# scan chains along the clock leaves
+source $::env(FLOW_ROOT)/scan_reorder.tcl
+
 # constraints again behind the tree
 # port budgets count from the registers' mean clock arrival, which exists only now
 set ::clock_tree_built 1
