@@ -150,3 +150,38 @@ serve 736 memory input pins, whose views ask 50 ps of hold at every
 corner. The other checks of the sign-off, power and IR drop among
 them, were not run on this layout, and paths through the memories rest on
 typical-only views, so their slack is an estimate.
+
+Layout of commit c8b51b6
+========================
+
+The layout built from commit c8b51b6 carries the queue and fetch-control
+changes of the sustained-rate fix, the frozen outline and the reorder. Its
+``make growth-report``::
+
+  at placement                                               84844
+  added, clock tree buffers and inverters                     1387
+  added, memory clock buffers                                   12
+  added, axi_clk root pads                                       5
+  added, hold buffers                                         2759
+    shift mode, Q to SI                                        347
+    shift mode, scan ports                                      38
+    functional, inside core_clk                               2055
+      of them into memory pins                                 452
+    functional, inside axi_clk                                  57
+    functional, between the clocks                               3
+    functional, at ports                                       257
+    ends of more than one class                                  2
+  added, setup, slew and capacitance repair buffers and inverters  1798
+  added, logic rebuilt by setup repair                         560
+  removed, buffers and inverters                             -2761
+  removed, other logic                                        -424
+  final                                                      88180
+
+The clock tree stage's reorder rewired 15,182 serial inputs and cut the
+leaf changes along the chains from 9,035 to 2,202. Routing adds 3,336 cells
+to the placement. The routed design holds 88,180 cells, 71,191 of them RVT
+(80.7%) and none SLVT (``make vt-all``). The flow's final report gives setup
++28.4 ps at SS and hold +9.2 ps at FF, and ``make checks`` passes on this
+layout, ``scan-chains`` and ``scan-sim`` among them. Hold buffers on
+functional paths inside ``core_clk`` are now the largest class, with the
+memories' 50 ps hold requirement behind 452 of them.
