@@ -284,8 +284,9 @@ its counterexample.
      - medium
      - A pop is ``q_NAME_valid && q_NAME_ready``, so a ready unit facing an
        empty head changes nothing.
-     - Every run holds each drain ready while its queue is empty, and the
-       model checks every slot; the checks of R26 and R28
+     - The empty-head ready check (Verification, Runs), after a core reset
+       and at a lowered threshold. The single-slot stream and low-threshold
+       rate checks
    * - R26
      - Same review: the specification let a slot go straight into the head
        only when the queue was empty. A single-slot stream whose head is
@@ -295,7 +296,8 @@ its counterexample.
      - A slot from R5 goes into the head when the head is empty or is popped
        in that cycle with the body empty, and the ready input selects only the
        head's next value.
-     - The single-slot stream check (Verification, Runs)
+     - The single-slot stream check (Verification, Runs), at the default
+       threshold and at 3. The low-threshold rate check at threshold 3
    * - R27
      - Same review: the rules do not give six slots a clock for every mix.
        With bundles that each name four random queues, a queue drifts empty
@@ -306,15 +308,17 @@ its counterexample.
        states as a risk. The specification claims six slots a clock for mixes
        in which every queue gets an equal share of each wave's loop, and the
        bench prints a second such mix with other queue sets per wave.
-     - ``workload``: ``FIGURE slots_per_kcycle`` and ``FIGURE
-       shuffled_slots_per_kcycle`` (run records, Sustained rate on mixed
-       traffic)
+     - ``workload``: ``FIGURE slots_per_kcycle`` of the mixed workload (run
+       records, Sustained rate on mixed traffic) and ``FIGURE
+       shuffled_slots_per_kcycle`` of the shuffled mix (Verification, Runs),
+       printed and not judged
    * - R28
      - Same review: the rate claim of ``thr/3`` and the threshold's effect
        are given but not tested at a low threshold.
      - low
      - No design change.
-     - The low-threshold rate check (Verification, Runs)
+     - The low-threshold rate check (Verification, Runs), at thresholds 3
+       and 2
    * - R29
      - Same review: the head's clock-gate enable and the flag registers now
        both depend on the ready input, which has 389 ps after its 475 ps
@@ -330,4 +334,5 @@ its counterexample.
      - No design change. Ports and Registers states that the new threshold
        governs from the second cycle after the write and that the queue drains
        below it before it accepts again.
-     - The lowered-threshold check (Verification, Runs)
+     - The lowered-threshold check (Verification, Runs). The first cycle of
+       the new threshold is not visible at the ports and is not tested

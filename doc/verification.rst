@@ -57,8 +57,9 @@ edge of core_clk, so a handshake is decided where both sides are stable.
        action coded in the instruction (loop, taken, not taken, stop, hold);
        sends redirects in order with optional gaps, or from a chosen cycle
    * - unit drains
-     - one per queue, always ready, random stalls of 1 to 20 cycles, or held
-       by the run; a head that changes or falls without a pop is an error;
+     - one per queue, always ready, random stalls of 1 to 20 cycles, held
+       by the run, allowed a set number of pops, or ready only while the
+       head is empty; a head that changes or falls without a pop is an error;
        counts the cycles in which a ready drain finds its queue empty
    * - literal collectors
      - read each literal at the first cycle its slot is visible, with
@@ -94,7 +95,7 @@ Each run is selected with ``+test=NAME``.
      - checks
      - covers
    * - workload
-     - Resident loops on all 32 waves with six drains always ready, in three
+     - Resident loops on all 32 waves with six drains always ready, in four
        parts. The split mix comes first. Port 0's waves name only valu0, sfu
        and salu, port 1's only valu1, tex and exp, so the accept never
        couples the ports. It prints ``FIGURE split_slots_per_kcycle`` over a
@@ -121,12 +122,23 @@ Each run is selected with ``+test=NAME``.
        the cycle number, the time of the clock edge that ends it and every
        queue's valid and ready.
 
+       The shuffled mix follows. Each wave loops over six four-slot bundles
+       drawn from a random ring of the six queues, bundle ``k`` leaving out
+       the ``k``-th pair of neighbours in the ring, so every queue again gets
+       4 of the 24 slots of each wave's loop while the queue sets differ from
+       wave to wave. Slot order within a bundle is random, and bundles 0, 2
+       and 4 carry a literal. It is measured like the mixed workload, with the
+       same share and line request checks, and prints ``FIGURE
+       shuffled_slots_per_kcycle``. No limit judges this figure, because the
+       specification claims six slots a clock only where the waves' queue
+       sets recur in step.
+
        Last, two identical starts from a core reset park all waves, release
        them together, and take one snapshot each, 12 and 12 + QUEUE_DEPTH
        cycles after the release. The difference of their SNAP_SLOTS sums
        over the difference of their SNAP_CYCLES gives ``FIGURE
        burst_slots_per_kcycle``. This run gives the activity for power.
-     - throughput, R3 resident loops
+     - throughput, R3 resident loops, R24, R27
    * - latency
      - A launch on an idle port on each port and at several word offsets.
        Prints ``FIGURE latency_cycles`` as the worst of first queue valid
@@ -174,8 +186,8 @@ Each run is selected with ``+test=NAME``.
        lines requested before the first fill, two loops of six lines needing
        no fill after their first pass. Stalls of QUEUE_DEPTH/2 cycles on tex
        (8 at a depth of 17) at two-thirds load with no slowdown of the
-       port.
-     - queue, literal and window limits, R3, R6
+       port. The queue checks below.
+     - queue, literal and window limits, R3, R6, R25, R26, R28, R30
    * - arbitration
      - Port 0 asking for two valu0 entries and port 1 for one, every clock;
        neither port waits more than 64 cycles for valu0. A queue that only
@@ -230,6 +242,91 @@ Each run is selected with ``+test=NAME``.
        cleared while its fault slot waits behind a full salu queue stays
        clear after the slot is delivered.
      - R8
+
+Queue checks
+~~~~~~~~~~~~
+
+Four checks in the ``full`` run hold the unit queues to the rules of
+Grimsby-IFU Specification, section Unit queues, and Ports and Registers,
+section Registers. Occupancy is read as the queue's SNAP_SLOTS count less the
+slots that the testbench has popped, with the drain idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - check
+     - stimulus
+     - expected
+   * - single-slot stream check
+     - Eight waves of port 0 loop over twelve one-slot valu0 bundles, each
+       launched at its own bundle of the loop so that the waves do not park
+       together, and the port offers one valu0 slot every clock. Measured
+       over 300 cycles at the default threshold and again at threshold 3,
+       where the body stays empty and every slot must enter the head in the
+       cycle in which its predecessor is popped.
+     - 300 slots, the head valid in every cycle, no line request
+   * - empty-head ready check
+     - The valu1 drain is ready in exactly the cycles in which its head is
+       empty, so it never pops. It is set before a core reset and kept
+       through it, and then four waves on each port loop over one-slot valu1
+       bundles. Repeated at threshold ``QUEUE_DEPTH`` - 5 after 200 idle
+       cycles.
+     - the queue holds exactly its threshold (17, then 12 at a depth of
+       17), STATUS bit 1 set
+   * - low-threshold rate check
+     - Eight waves on each port loop over one-slot tex bundles, so two slots
+       a clock are offered. At threshold 3 and then 2, the tex pops are
+       counted over 300 cycles after 100 cycles to settle.
+     - ``thr/3`` slots a clock, 300 and 200 slots within 1%
+   * - lowered-threshold check
+     - sfu is stalled until it holds ``QUEUE_DEPTH`` slots, and its
+       threshold is written to 4. The drain starts two cycles after the
+       write's response and is allowed ``QUEUE_DEPTH`` - 4 pops, then one
+       more.
+     - no slot accepted and 4 held after the first pops, with STATUS bit 2
+       set, then exactly one slot accepted and 4 held
+
+The exact cycle from which a written threshold governs is not visible at the
+ports, because the AXI side only bounds the cycle in which the core side
+performs a write. The lowered-threshold check therefore starts its drain two
+cycles after the response, and does not test the first cycle of the new
+threshold.
+
+Each of these checks, and the share check of the shuffled mix, was seen to
+fail on a changed copy of the queue RTL or of the testbench, kept outside the
+repository and run with seed 1 like ``make sim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - check
+     - bad input
+     - seen
+   * - single-slot stream check
+     - ``source_valid = !body_empty || (wr_valid[0] && !q_valid)`` in
+       ``ifu_unit_queue``, so a slot enters the head only when the head is
+       empty (review table R26)
+     - 225 slots in 300 cycles at threshold 3, head empty in 75. At the
+       default threshold the stream still gives 300, because the body then
+       keeps one entry.
+   * - empty-head ready check
+     - ``pop = q_ready && occupancy != 0``, a pop taken from the ready input
+       alone (R25)
+     - 18 slots held at a threshold of 17 after the core reset, then slots
+       lost and the drain watchdog
+   * - low-threshold rate check
+     - ``pop`` registered, so it reaches the count a cycle late (R24); the
+       R26 copy above fails the same way
+     - 225 slots at threshold 3 and 150 at threshold 2
+   * - lowered-threshold check
+     - the testbench allows ``QUEUE_DEPTH`` - 3 pops instead of
+       ``QUEUE_DEPTH`` - 4
+     - one slot accepted above the lowered threshold
+   * - shuffled mix shares
+     - the 1% tolerance on each port's share set to 0
+     - offered-share errors on the mixed workload and the shuffled mix
 
 Known limitations
 -----------------

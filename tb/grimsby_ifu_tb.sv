@@ -204,6 +204,8 @@ module grimsby_ifu_tb;
   int stall_max [6];
   int stall_left [6];
   bit force_stall [6];
+  bit ready_while_empty [6];
+  int pop_allowance [6];
   bit head_seen [6];
   logic [63:0] head_data [6];
   longint pops [6];
@@ -345,6 +347,8 @@ module grimsby_ifu_tb;
       stall_max[q] = 1;
       stall_left[q] = 0;
       force_stall[q] = 0;
+      ready_while_empty[q] = 0;
+      pop_allowance[q] = -1;
       head_seen[q] = 0;
       head_data[q] = 0;
       pops[q] = 0;
@@ -560,7 +564,7 @@ module grimsby_ifu_tb;
   endfunction
 
   function automatic bit drain_ready(int q);
-    if (force_stall[q])
+    if (force_stall[q] || pop_allowance[q] == 0)
       return 0;
     if (!drain_stalls[q])
       return 1;
@@ -575,15 +579,16 @@ module grimsby_ifu_tb;
     return 1;
   endfunction
 
-  // outputs are not judged while core_rst_n is low, and nothing is taken from them
+  // outputs are not judged while core_rst_n is low, and nothing is taken from them. A drain
+  // that is ready on an empty head stays so through the reset.
   task automatic drains();
     for (int q = 0; q < 6; q++) begin
       if (core_rst_n !== 1'b1) begin
-        q_ready[q] = 0;
+        q_ready[q] = ready_while_empty[q] && q_valid[q] !== 1'b1;
         head_seen[q] = 0;
         continue;
       end
-      q_ready[q] = drain_ready(q);
+      q_ready[q] = ready_while_empty[q] ? q_valid[q] !== 1'b1 : drain_ready(q);
       if (q_valid[q] === 1'b1) begin
         if (!head_seen[q]) begin
           head_seen[q] = 1;
@@ -595,6 +600,8 @@ module grimsby_ifu_tb;
         if (q_ready[q]) begin
           int w = int'(q_data[q][36:32]);
           head_seen[q] = 0;
+          if (pop_allowance[q] > 0)
+            pop_allowance[q]--;
           pops[q]++;
           pops_all++;
           port_pops[q][w / 16]++;
@@ -1113,17 +1120,25 @@ module grimsby_ifu_tb;
 
   // runs
 
-  task automatic launch_workload();
+  task automatic launch_workload(bit [44:0] offset = 0);
     for (int i = 0; i < 16; i++)
       for (int p = 0; p < 2; p++) begin
         int w = 16 * p + i;
-        launch(w, region(w) + 45'(w % 4), 1000000);
+        launch(w, region(w) + offset + 45'(w % 4), 1000000);
       end
   endtask
 
   task automatic build_workload();
     for (int w = 0; w < 32; w++)
       void'(code.balanced_loop(region(w) + 45'(w % 4), 6, 2, w % 3));
+  endtask
+
+  // the shuffled loops lie apart from the mixed ones, which the burst runs again
+  localparam bit [44:0] SHUFFLED_OFFSET = 45'h100;
+
+  task automatic build_shuffled_workload();
+    for (int w = 0; w < 32; w++)
+      void'(code.shuffled_loop(region(w) + SHUFFLED_OFFSET + 45'(w % 4), 2));
   endtask
 
   task automatic stop_loops();
@@ -1211,7 +1226,7 @@ module grimsby_ifu_tb;
   localparam int MIXED_WARMUP = 800;
   localparam int MIXED_WINDOW = 10000;
 
-  task automatic mixed_rate(output real rate);
+  task automatic mixed_rate(string what, output real rate);
     longint offered [2] = '{0, 0};
     longint delivered = 0;
     string starved_text;
@@ -1233,7 +1248,7 @@ module grimsby_ifu_tb;
       delivered += window_delivered[q];
     end
     rate = real'(delivered) * 1000.0 / MIXED_WINDOW;
-    $display("mixed workload: %0d slots in %0d cycles, cycles %0d to %0d", delivered, MIXED_WINDOW, window_from,
+    $display("%s: %0d slots in %0d cycles, cycles %0d to %0d", what, delivered, MIXED_WINDOW, window_from,
              window_to - 1);
     for (int q = 0; q < 6; q++) begin
       starved_text = "";
@@ -1247,15 +1262,16 @@ module grimsby_ifu_tb;
     for (int p = 0; p < 2; p++)
       for (int q = 0; q < 6; q++)
         if (window_offered[q][p] * 600 < offered[p] * 99 || window_offered[q][p] * 600 > offered[p] * 101)
-          error($sformatf("mixed workload: port %0d offered %s %0d of its %0d slots, not a sixth", p, queue_name(q),
+          error($sformatf("%s: port %0d offered %s %0d of its %0d slots, not a sixth", what, p, queue_name(q),
                           window_offered[q][p], offered[p]));
     if (window_requests != 0)
-      error($sformatf("mixed workload: resident loops made %0d line requests in the steady window", window_requests));
+      error($sformatf("%s: resident loops made %0d line requests in the steady window", what, window_requests));
   endtask
 
   task automatic run_workload();
     longint rate;
     real mixed;
+    real shuffled;
     longint starved_before [6];
     longint slots [2];
     longint cycles_value [2];
@@ -1291,8 +1307,17 @@ module grimsby_ifu_tb;
     // sustained rate, both ports naming every queue with equal shares
     build_workload();
     launch_workload();
-    mixed_rate(mixed);
+    mixed_rate("mixed workload", mixed);
     $display("FIGURE slots_per_kcycle %.1f", mixed);
+    stop_loops();
+    final_checks();
+    wait_responder_idle();
+
+    // the same equal shares, with each wave's queue sets drawn at random
+    build_shuffled_workload();
+    launch_workload(SHUFFLED_OFFSET);
+    mixed_rate("shuffled mix", shuffled);
+    $display("FIGURE shuffled_slots_per_kcycle %.1f", shuffled);
     stop_loops();
     final_checks();
 
@@ -1880,6 +1905,167 @@ module grimsby_ifu_tb;
   endtask
 
 
+  // slots accepted into queue q and not yet popped
+  task automatic queue_held(int q, output longint accepted, output longint held);
+    bit [31:0] data;
+    snapshot();
+    reg_read(REG_SNAP_SLOTS + 12'(4 * q), data);
+    accepted = data;
+    held = accepted - pops[q];
+  endtask
+
+  // one-slot valu0 stream from port 0
+  localparam int STREAM_WINDOW = 300;
+
+  task automatic single_slot_stream();
+    int thresholds [2];
+    longint starved_before;
+    longint pops_before;
+    longint requests_before;
+    thresholds = '{queue_depth, 3};
+
+    // each wave starts at its own bundle of the loop, because waves that park for their
+    // loop branch together leave the port fewer than three ready waves
+    for (int w = 0; w < 8; w++) begin
+      void'(code.stream_loop(region(w) + 45'h200, VALU0, 1, 12));
+      launch(w, region(w) + 45'h200 + 45'(w * 3 / 2), 100000);
+    end
+    step(300);
+
+    foreach (thresholds[c]) begin
+      reg_write(REG_THRESH, 32'(thresholds[c]));
+      step(100);
+      starved_before = starved[0];
+      pops_before = pops[0];
+      requests_before = requests;
+      step(STREAM_WINDOW);
+      $display("single-slot stream at a threshold of %0d: valu0 delivered %0d slots in %0d cycles", thresholds[c],
+               pops[0] - pops_before, STREAM_WINDOW);
+      if (requests != requests_before)
+        error($sformatf("single-slot stream: %0d line requests in the window", requests - requests_before));
+      if (starved[0] != starved_before || pops[0] - pops_before != STREAM_WINDOW)
+        error($sformatf("single-slot stream at a threshold of %0d: valu0 delivered %0d slots in %0d cycles, head empty in %0d",
+                        thresholds[c], pops[0] - pops_before, STREAM_WINDOW, starved[0] - starved_before));
+    end
+    stop_loops();
+    wait_drain();
+    reg_write(REG_THRESH, queue_depth);
+  endtask
+
+  // valu1 drain ready only on an empty head
+  task automatic ready_on_empty_head();
+    int thresholds [2];
+    longint accepted;
+    longint held;
+    bit [31:0] status;
+    string when;
+    thresholds = '{queue_depth, queue_depth - 5};
+    for (int c = 0; c < 2; c++) begin
+      when = c == 0 ? " from a core reset" : "";
+      wait_responder_idle();
+      ready_while_empty[1] = 1;
+      if (c == 0) begin
+        core_reset_begin();
+        step(12);
+        core_reset_effects();
+        core_rst_n = 1;
+      end else begin
+        reg_write(REG_THRESH + 12'h4, 32'(thresholds[c]));
+        step(200);
+      end
+      for (int k = 0; k < 4; k++)
+        for (int p = 0; p < 2; p++) begin
+          int w = 16 * p + 4 + k;
+          void'(code.stream_loop(region(w) + 45'h240, VALU1, 1, 6));
+          launch(w, region(w) + 45'h240, 100000);
+        end
+      step(300);
+      queue_held(1, accepted, held);
+      reg_read(REG_STATUS, status);
+      $display("valu1 ready while empty%s: %0d slots held at a threshold of %0d", when, held, thresholds[c]);
+      if (held != thresholds[c] || status[1] !== 1'b1)
+        error($sformatf("valu1 ready while empty%s holds %0d slots against a threshold of %0d, STATUS %08h", when,
+                        held, thresholds[c], status));
+      ready_while_empty[1] = 0;
+      stop_loops();
+      wait_drain();
+    end
+    reg_write(REG_THRESH + 12'h4, queue_depth);
+  endtask
+
+  // tex rate at low thresholds
+  localparam int RATE_WINDOW = 300;
+
+  task automatic low_threshold_rate();
+    int thresholds [2] = '{3, 2};
+    longint mark;
+    longint delivered;
+    longint expected;
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < 2; p++) begin
+        int w = 16 * p + k;
+        void'(code.stream_loop(region(w) + 45'h280, TEX, 1, 12));
+        launch(w, region(w) + 45'h280, 100000);
+      end
+    foreach (thresholds[c]) begin
+      reg_write(REG_THRESH + 12'hc, 32'(thresholds[c]));
+      step(100);
+      mark = pops[3];
+      step(RATE_WINDOW);
+      delivered = pops[3] - mark;
+      expected = RATE_WINDOW * thresholds[c] / 3;
+      $display("tex at a threshold of %0d: %0d slots in %0d cycles, %0d at thr/3", thresholds[c], delivered,
+               RATE_WINDOW, expected);
+      if (delivered * 100 < expected * 99 || delivered * 100 > expected * 101)
+        error($sformatf("tex at a threshold of %0d delivered %0d slots in %0d cycles, thr/3 gives %0d", thresholds[c],
+                        delivered, RATE_WINDOW, expected));
+    end
+    stop_loops();
+    wait_drain();
+    reg_write(REG_THRESH + 12'hc, queue_depth);
+  endtask
+
+  // sfu threshold lowered below its occupancy
+  task automatic threshold_below_occupancy();
+    localparam int LOWERED = 4;
+    longint accepted [3];
+    longint held;
+    bit [31:0] status;
+    for (int w = 8; w < 12; w++) begin
+      void'(code.stream_loop(region(w) + 45'h2c0, SFU, 1, 12));
+      launch(w, region(w) + 45'h2c0, 100000);
+    end
+    force_stall[2] = 1;
+    step(300);
+    queue_held(2, accepted[0], held);
+    if (held != queue_depth)
+      error($sformatf("sfu stalled holds %0d slots at a threshold of %0d", held, queue_depth));
+    // the drain waits two cycles past the response, because the new threshold governs only
+    // from the second cycle after the core side performs the write
+    reg_write(REG_THRESH + 12'h8, LOWERED);
+    step(2);
+    pop_allowance[2] = queue_depth - LOWERED;
+    force_stall[2] = 0;
+    step(queue_depth + 40);
+    queue_held(2, accepted[1], held);
+    reg_read(REG_STATUS, status);
+    $display("sfu threshold lowered to %0d: %0d slots accepted after %0d popped, %0d held", LOWERED,
+             accepted[1] - accepted[0], queue_depth - LOWERED, held);
+    if (accepted[1] != accepted[0] || held != LOWERED || status[2] !== 1'b1)
+      error($sformatf("sfu above a lowered threshold of %0d accepted %0d slots and holds %0d, STATUS %08h", LOWERED,
+                      accepted[1] - accepted[0], held, status));
+    pop_allowance[2] = 1;
+    step(40);
+    queue_held(2, accepted[2], held);
+    if (accepted[2] != accepted[1] + 1 || held != LOWERED)
+      error($sformatf("sfu one below a threshold of %0d accepted %0d slots and holds %0d", LOWERED,
+                      accepted[2] - accepted[1], held));
+    pop_allowance[2] = -1;
+    stop_loops();
+    wait_drain();
+    reg_write(REG_THRESH + 12'h8, queue_depth);
+  endtask
+
   task automatic run_full();
     bit [31:0] data;
     longint earlier [2];
@@ -1916,6 +2102,12 @@ module grimsby_ifu_tb;
       wait_drain();
       reg_write(REG_THRESH + 12'(4 * q), queue_depth);
     end
+
+    // queue counts at low and lowered thresholds
+    single_slot_stream();
+    ready_on_empty_head();
+    low_threshold_rate();
+    threshold_below_occupancy();
 
     // literal store full on port 0, with lanes 0 to 2 of all eight row groups taken
     pc = region(6);

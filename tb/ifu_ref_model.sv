@@ -751,6 +751,57 @@ package ifu_ref_model;
       return pc;
     endfunction
 
+    // loop of bundles that name one queue once or twice each
+    function bit [44:0] stream_loop(bit [44:0] start, int code, int per_bundle, int bundles);
+      bit [44:0] pc = start;
+      int second = per_bundle == 2 ? code : 0;
+      for (int k = 0; k < bundles - 1; k++)
+        pc = emit(pc, tpl(code, second, 0, 0, 0));
+      if (per_bundle == 2)
+        pc = emit(pc, tpl(code, code, SCALAR, 0, 0), ACT_LOOP, start);
+      else
+        pc = emit(pc, tpl(code, SCALAR, 0, 0, 0), ACT_LOOP, start);
+      pc = emit(pc, tpl(SCALAR, 0, 0, 0, 0), ACT_STOP);
+      return pc;
+    endfunction
+
+    // six four-slot bundles over a random ring of the six queues, bundle k leaving out the
+    // k-th pair of neighbours, so every queue takes 4 of the 24 slots. The ring is entered
+    // where the last bundle still names salu for the loop branch.
+    function bit [44:0] shuffled_loop(bit [44:0] start, int literal_every);
+      bit [44:0] pc = start;
+      int ring [6];
+      int codes [$];
+      int entry;
+      int pick;
+      int swap;
+      bit literal;
+      bit [15:0] t;
+      for (int k = 0; k < 6; k++)
+        ring[k] = k + 1;
+      for (int k = 5; k > 0; k--) begin
+        pick = $urandom_range(0, k);
+        swap = ring[k];
+        ring[k] = ring[pick];
+        ring[pick] = swap;
+      end
+      do
+        entry = $urandom_range(0, 5);
+      while (ring[(entry + 5) % 6] == SCALAR || ring[entry] == SCALAR);
+      for (int k = 0; k < 6; k++) begin
+        codes.delete();
+        for (int m = 0; m < 6; m++)
+          if (m != (entry + k) % 6 && m != (entry + k + 1) % 6)
+            codes.push_back(ring[m]);
+        codes.shuffle();
+        literal = literal_every > 0 && k % literal_every == 0;
+        t = tpl(codes[0], codes[1], codes[2], codes[3], {3'b0, literal});
+        pc = emit(pc, t, k == 5 ? ACT_LOOP : 0, start);
+      end
+      pc = emit(pc, tpl(SCALAR, 0, 0, 0, 0), ACT_STOP);
+      return pc;
+    endfunction
+
     // loop of random bundles
     function bit [44:0] random_loop(bit [44:0] start, int bundles, int literal_max);
       bit [44:0] pc = start;
