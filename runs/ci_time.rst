@@ -1,0 +1,235 @@
+=======
+CI time
+=======
+
+CI ran its steps one after the other: the function sign-off, the layout flow
+through the GDS, the flow gate, the early sign-off of the placed layout, the
+floorplan check, equivalence, the scan shift, the reset X check, the
+routed-layer check and the Vt mix. The flow holds eight threads and most
+checks one to four, so most of the machine's 15 CPUs stood idle for most of
+the run. The two sign-off steps went the other way and took all 15, because
+the sign-off command runs on as many cores as it is allowed to use.
+
+``.ci/run`` now starts the function sign-off beside the flow, the placement
+checks once both the placement and the function sign-off have ended, and the
+routed-design checks side by side. Every step runs under ``taskset`` on a set of CPUs, so the sign-off
+command sizes itself to its set, and the sets in use at any moment never
+overlap. No check was dropped. Three old steps are split where their parts
+need different inputs: the flow into ``make place`` and ``make final gds``,
+the flow gate into its placement and routing halves, and the reset X check
+into the RTL run and the netlist run.
+
+Recorded times
+==============
+
+The repository holds no per-step time of a CI run. The old script printed
+each step's time to the CI output only, and no run record kept those lines.
+The expected times below come from the figures that do exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads, old and new
+     - expected time
+     - source
+   * - function sign-off
+     - 15, now 7
+     - 13 min 20 s on 4 CPUs of a busy machine, of which mutants 798 s
+       and bench and coverage 333 s side by side
+     - run 1 below
+   * - flow, synthesis to placement
+     - 8
+     - about 55 s
+     - file times of a layout build on the CI machine, 21 December
+   * - flow, clock tree to GDS
+     - 8
+     - about 165 s
+     - the same build
+   * - flow, whole
+     - 8
+     - about five minutes
+     - the README, Building and testing, and the run record First whole
+       sign-off
+   * - early sign-off
+     - 15, now 4
+     - about a minute a level, several on a large one
+     - the sign-off command's own help on early runs
+   * - Vt mix
+     - 1 a stage, now 4 stages at once
+     - about 100 s in one job, well under a minute with four
+     - the run record Hand-off views, section Abstract against flat timing
+       (``make views``, most of it in the Vt-mix reports)
+   * - reset X check, RTL
+     - 4
+     - under 1 s
+     - run 1 below
+   * - floorplan, equivalence, scan, reset X on the netlist, routed layers
+     - 4, 4, 1 then 4, 4, 1
+     - not recorded
+     -
+
+Schedule
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - CPUs
+     - steps, in order
+   * - 0 to 7
+     - ``make place``, the placement flow gate, ``make final gds``, the
+       routing flow gate, the LVT cell models; then two queues of routed
+       checks on 0 to 3 and 4 to 7
+   * - 8 to 14
+     - function sign-off, reset X on the RTL; then the early sign-off (8 to
+       11) beside the floorplan check (12 to 14); then a third queue of
+       routed checks
+
+The early sign-off and the floorplan check wait for both the placement and
+the function sign-off, so they run beside routing whenever the function
+sign-off ends first. The routed checks (equivalence, scan, reset X on the
+netlist, Vt mix, routed layers, in that order) are taken by whichever queue
+is free first. Each make call starts only after every stage that it reads
+exists, so no two calls running at once build the same target. The LVT cell
+models that both netlist simulations read are made once, before either
+starts. A step whose inputs were not built is counted as failed, not run.
+
+Each step writes its output to ``build/ci/NAME.log`` and its exit status,
+start and length to ``build/ci/NAME.result``. The summary at the end lists
+every step with its result, start and time in seconds, then the failed
+steps and the line ``N passed, M failed``. CI fails when any step fails.
+
+Expected critical path
+======================
+
+The flow reaches the GDS in about 220 s. The function sign-off used 1,840 s
+of CPU time in run 1, which on 7 free CPUs gives about 5 to 8 minutes, so
+the side CPUs are expected to set the critical path: function sign-off, then
+the early sign-off, then one routed check. The routed checks start about
+220 s in on the flow's CPUs and, if each takes a few minutes, end before the
+side CPUs do. The whole run is then expected at about 10 to 15 minutes. The
+check times marked not recorded above are the uncertainty, and the full run
+below replaces this estimate.
+
+Runs
+====
+
+Run 1 is ``make signoff-function`` in a fresh clone with an empty
+``HOME`` (``env -i``), under ``taskset`` on 4 CPUs of a machine that other
+jobs kept at a load of 15 to 20::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 7 s
+  PASS  bench        16 of 16 items passed, 332 s
+  PASS  coverage     3 of 3 items passed, 333 s
+  PASS  mutants      2 of 2 items passed, 798 s
+  User time (seconds): 1776.12
+  Elapsed (wall clock) time (h:mm:ss or m:ss): 13:20.05
+
+Run 2 is ``.ci/run`` itself in a fresh clone with an empty ``HOME``, with the
+function sign-off, the reset X check on the RTL and the LVT cell models run
+for real on 4 CPUs, and every step that needs the layout replaced by its
+``make -n`` dry run and a pause of a few seconds. It checked the order of the steps, the claims of the
+routed queues, the summary and the exit status. Runs with one step made to
+fail (the placement, the flow, the function sign-off, equivalence, the scan
+shift and the reset X check on the netlist) each ended non-zero, with the
+steps that need the failed one counted as not run.
+
+It ended with exit status 0. The rows of the steps that ran for real::
+
+  tools            passed          0        0
+  function         passed          0      769
+  reset-x-rtl      passed        769        0
+  cell-models      passed         20        0
+  failed steps: none
+  15 passed, 0 failed
+
+The function sign-off took 769 s, with mutants at 766 s and bench and
+coverage at 334 s and 338 s, within a minute of run 1.
+
+A dry run on empty stage files, dated in the order of the flow, showed that
+no two make calls that run at once share a target. With the stages through
+placement present, ``make place`` had nothing to do, the early sign-off, the
+floorplan check and the placement flow gate each printed only their own
+command, and ``make final gds`` printed the clock tree, routing, finish and
+GDS steps. With every stage present, each routed check printed only its own
+commands and ``make final gds`` had nothing to do.
+
+Full run
+========
+
+The full run of the new ``.ci/run``, with the flow, has not been made yet.
+Its summary table replaces the figures marked as expected above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - CPUs
+     - started, s
+     - time, s
+   * - tools
+     - any
+     - not yet run
+     - not yet run
+   * - function
+     - 8 to 14
+     - not yet run
+     - not yet run
+   * - reset-x-rtl
+     - 8 to 14
+     - not yet run
+     - not yet run
+   * - place
+     - 0 to 7
+     - not yet run
+     - not yet run
+   * - gate-place
+     - 0 to 7
+     - not yet run
+     - not yet run
+   * - early
+     - 8 to 11
+     - not yet run
+     - not yet run
+   * - floorplan
+     - 12 to 14
+     - not yet run
+     - not yet run
+   * - flow
+     - 0 to 7
+     - not yet run
+     - not yet run
+   * - gate-route
+     - 0 to 7
+     - not yet run
+     - not yet run
+   * - cell-models
+     - 0 to 7
+     - not yet run
+     - not yet run
+   * - equivalence
+     - first free queue
+     - not yet run
+     - not yet run
+   * - scan
+     - first free queue
+     - not yet run
+     - not yet run
+   * - reset-x-netlist
+     - first free queue
+     - not yet run
+     - not yet run
+   * - vt-mix
+     - first free queue
+     - not yet run
+     - not yet run
+   * - routed-layers
+     - first free queue
+     - not yet run
+     - not yet run
+   * - whole run
+     -
+     - 0
+     - not yet run
