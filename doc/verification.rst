@@ -196,8 +196,10 @@ Each run is selected with ``+test=NAME``.
        returns to full rate within 300 cycles of the drain. Weights 8 and 0
        on port 0: the heavy waves issue at least twice as much, and waves of
        weight 0 still issue. Sixteen waves of weight 8 on each port, all
-       ready: 500 bundles in exact round-robin order.
-     - R2, accept, weights
+       ready: 500 bundles in exact round-robin order. Then the pick order
+       check below, on four waves of each port at weight 2 and on five at
+       unequal weights.
+     - R2, accept, weights, pick order
    * - redirects
      - Stops, launches and taken redirects to running, parked and idle waves
        while both ports are held behind a full export queue; every redirect
@@ -328,6 +330,58 @@ repository and run with seed 1 like ``make sim``.
      - the 1% tolerance on each port's share set to 0
      - offered-share errors on the mixed workload and the shuffled mix
 
+Pick order check
+~~~~~~~~~~~~~~~~
+
+Two phases of the ``arbitration`` run hold every pick of both issue arbiters
+to the weighted round robin of Grimsby-IFU Specification, section Weighted
+selection. In each phase the same waves of both ports run 120 one-slot
+bundles of straight code, port 0's to valu0 and port 1's to valu1, with every
+drain always ready.
+
+=====  ===========================  ================================
+phase  waves of each port (local)   weights
+=====  ===========================  ================================
+1      2, 6, 10, 14                 2 each
+2      0, 3, 7, 12, 15              3, 1, 2, 0 (taken as 1), 4
+=====  ===========================  ================================
+
+Neither queue ever backs up, so each pop comes a fixed number of cycles
+after its selection, and a cycle without a pop is a cycle without a
+selection (a fill write on that port). The candidates of a cycle are the
+launched waves less those selected in the two cycles before it. A model of
+the arbiter in ``tb/ifu_ref_model.sv`` keeps the credits, the last selection
+and the registered reload and charge as the specification states them. The
+credits are unknown when logging starts 200 cycles after the launches, so
+the check starts from every credit state within the weights and drops each
+state that gives another pick. An error is raised when no state is left.
+The specification does not say whether a cycle without a selection reloads
+when no candidate has credit, so both outcomes are kept for such a cycle.
+The check ends at the first wave's last logged bundle, and at least 100
+picks must be checked on each port. With seed 1 the run checks 335 and 338
+picks (ports 0 and 1) in phase 1, and 268 and 280 in phase 2.
+
+The members leave out local wave 13 and include 14 or 15, so the order must
+wrap past the top of the wave range. The check was seen to fail on a changed
+copy of the arbiter kept outside the repository, run with seed 1 like
+``make sim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - bad input
+     - seen
+   * - in ``above_one`` of ``ifu_issue_arb``, port 1's instance only, the
+       carry into local wave 13's step forced to 0, so that after a
+       selection of waves 0 to 12 the mask leaves out waves 14 and 15
+       (sign-off mutant 21)
+     - port 1 pick 12 in phase 1: wave 18 after wave 26, where the weighted
+       round robin gives wave 30. Phase 2 fails the same way (wave 16 after
+       wave 23, expected 28). Port 0 passes. The bench without this check
+       passes on the same copy, because with every wave ready the
+       rotation reaches wave 13 before 14 and 15.
+
 Known limitations
 -----------------
 
@@ -348,7 +402,8 @@ port's other queues lower for good, so the ride-out check stalls one queue
 of each port once.
 
 The testbench predicts no literal pointer and no order between waves in a
-queue, except in the round-robin case, where every wave is ready.
+queue, except in the round-robin case and in the pick order check, where
+every launched wave stays ready.
 
 Mutants
 -------
@@ -359,10 +414,18 @@ control logic. On the bench of commit 6a354fc the runs caught 28 of 30 and
 cycle from a core reset to the first snapshot, and showed only when a read
 fell on the odd cycles after a reset released between axi_clk edges; the
 ``regs`` run now releases a core reset there and reads every snapshot
-register, and fails with that mutant: the next run caught 29 of 30 and 20
-of 20. The other removes the reset of one
-wave's fill-error bits. No port can see it: a wave runs only after a
-launch, and the launch's window clear sets every slot's error bit to 0.
+register, and fails with that mutant.
+
+A later run left mutant 21, the carry into local wave 13's step of
+``above_one`` forced to 0 in port 1's issue arbiter. With every wave ready
+the rotation still reaches wave 13 before waves 14 and 15, so the
+round-robin case passed with it. The pick order check fails with it in both
+phases. With that check in place, a sign-off run of the lock, design, bench,
+coverage and mutants checks caught 29 of 30 and 20 of 20 (one more mutant in
+each set was proved equivalent), mutant 21 in the ``arbitration`` run. The
+survivor is the other one of the first run, which removes the reset of one
+wave's fill-error bits. No port can see it: a wave runs only after a launch,
+and the launch's window clear sets every slot's error bit to 0.
 
 Own checks
 ----------

@@ -219,6 +219,7 @@ module grimsby_ifu_tb;
   longint starved [6];
   bit log_order;
   int order_log [2][$];
+  longint order_at [2][$];
 
   // mixed-workload window, counted at the ports
   localparam int STARVED_SHOWN = 8;
@@ -388,6 +389,8 @@ module grimsby_ifu_tb;
     end
     order_log[0].delete();
     order_log[1].delete();
+    order_at[0].delete();
+    order_at[1].delete();
     lit_delay_max = 0;
     lit_resp_percent = 100;
     keep_mask = 0;
@@ -605,8 +608,10 @@ module grimsby_ifu_tb;
           pops[q]++;
           pops_all++;
           port_pops[q][w / 16]++;
-          if (log_order && q < 2)
+          if (log_order && q < 2) begin
             order_log[q].push_back(w);
+            order_at[q].push_back(cycle);
+          end
           if (track_gap && q == 0) begin
             if (queue_port_last[w / 16] != 0 && cycle - queue_port_last[w / 16] > port_gap_max[w / 16])
               port_gap_max[w / 16] = cycle - queue_port_last[w / 16];
@@ -2296,6 +2301,139 @@ module grimsby_ifu_tb;
       error($sformatf("port %0d issued %0d bundles in 300 cycles after %s drained", held, behind[held], queue_name(q)));
   endtask
 
+  // pick order of one port against the weighted round robin. The credits are unknown when logging starts,
+  // so every credit state is tried and each one that gives another pick is dropped.
+  function automatic void check_pick_order(int p, bit [15:0] members, bit [63:0] weights);
+    ifu_arbiter_model live [$];
+    ifu_arbiter_model next [$];
+    ifu_arbiter_model start;
+    bit kept_key [string];
+    int wave_at [$];
+    longint when [$];
+    int left [16];
+    int stop_at;
+    int combinations = 2;
+    int checked = 0;
+    int expected;
+
+    // picks while every member still runs
+    foreach (left[w])
+      left[w] = 0;
+    for (int i = 0; i < order_log[p].size(); i++) begin
+      wave_at.push_back(order_log[p][i] % 16);
+      when.push_back(order_at[p][i]);
+      if (!members[order_log[p][i] % 16]) begin
+        error($sformatf("port %0d: wave %0d issued, but it was never launched", p, order_log[p][i]));
+        return;
+      end
+      left[order_log[p][i] % 16]++;
+    end
+    stop_at = wave_at.size();
+    for (int i = 0; i < wave_at.size(); i++) begin
+      left[wave_at[i]]--;
+      if (left[wave_at[i]] == 0) begin
+        stop_at = i;
+        break;
+      end
+    end
+    if (stop_at < 100) begin
+      error($sformatf("port %0d: only %0d picks logged with every member running", p, stop_at));
+      return;
+    end
+
+    // every credit state in the cycle after the second logged pick
+    start = new(weights);
+    for (int w = 0; w < 16; w++)
+      if (members[w])
+        combinations *= int'(start.weight[w]) + 1;
+    for (int n = 0; n < combinations; n++) begin
+      ifu_arbiter_model m = start.copy();
+      int digits = n / 2;
+      m.reload_due = n % 2 == 1;
+      for (int w = 0; w < 16; w++)
+        if (members[w]) begin
+          m.credit[w] = 4'(digits % (int'(m.weight[w]) + 1));
+          digits /= int'(m.weight[w]) + 1;
+        end
+      m.last = wave_at[1];
+      m.charged = wave_at[1];
+      live.push_back(m);
+    end
+
+    for (int k = 2; k < stop_at; k++) begin
+      for (longint t = when[k - 1] + 1; t <= when[k]; t++) begin
+        bit [15:0] candidates = members;
+        for (int j = k - 2; j < k; j++)
+          if (when[j] >= t - 2)
+            candidates[wave_at[j]] = 0;
+        expected = live[0].choose(candidates);
+        next.delete();
+        kept_key.delete();
+        foreach (live[h]) begin
+          ifu_arbiter_model m = live[h];
+          ifu_arbiter_model other;
+          bit reload = m.credited(candidates) == 0 && candidates != 0;
+          if (t == when[k]) begin
+            if (m.choose(candidates) != wave_at[k])
+              continue;
+            m.advance(wave_at[k], reload);
+          end else begin
+            // no selection in this cycle (a fill write), which may or may not reload, so both are kept
+            if (reload) begin
+              other = m.copy();
+              other.advance(-1, 1);
+              if (!kept_key.exists(other.key())) begin
+                kept_key[other.key()] = 1;
+                next.push_back(other);
+              end
+            end
+            m.advance(-1, 0);
+          end
+          if (!kept_key.exists(m.key())) begin
+            kept_key[m.key()] = 1;
+            next.push_back(m);
+          end
+        end
+        if (next.size() == 0) begin
+          error($sformatf("port %0d pick %0d: wave %0d after wave %0d, the weighted round robin gives wave %0d", p, k,
+                          16 * p + wave_at[k], 16 * p + wave_at[k - 1], 16 * p + expected));
+          return;
+        end
+        live = next;
+      end
+      checked++;
+    end
+    $display("port %0d: %0d picks in the specified order, %0d credit states fit", p, checked, live.size());
+  endfunction
+
+  // straight single-slot code on the member waves of both ports, every pick logged
+  task automatic pick_order(bit [15:0] members, bit [63:0] weights, bit [44:0] offset);
+    bit [44:0] pc;
+    for (int r = 0; r < 4; r++)
+      reg_write(REG_WEIGHT + 12'(4 * r), weights[32 * (r % 2) +: 32]);
+    for (int w = 0; w < 32; w++)
+      if (members[w % 16]) begin
+        pc = region(w) + offset;
+        for (int b = 0; b < 120; b++)
+          pc = code.emit(pc, code.tpl(VALU0 + w / 16, 0, 0, 0, 0));
+        void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+        launch(w, region(w) + offset);
+      end
+    step(200);
+    for (int p = 0; p < 2; p++) begin
+      order_log[p].delete();
+      order_at[p].delete();
+    end
+    log_order = 1;
+    wait_drain();
+    log_order = 0;
+    for (int p = 0; p < 2; p++)
+      check_pick_order(p, members, weights);
+    for (int r = 0; r < 4; r++)
+      reg_write(REG_WEIGHT + 12'(4 * r), 32'h1111_1111);
+    final_checks();
+  endtask
+
   task automatic run_arbitration();
     longint earlier [32];
     longint high;
@@ -2411,6 +2549,10 @@ module grimsby_ifu_tb;
     for (int r = 0; r < 4; r++)
       reg_write(REG_WEIGHT + 12'(4 * r), 32'h1111_1111);
     final_checks();
+
+    // members spaced so that the order wraps past waves 13 to 15, at equal and at unequal weights
+    pick_order(16'b0100_0100_0100_0100, 64'h2222_2222_2222_2222, 45'h200);
+    pick_order(16'b1001_0000_1000_1001, 64'h4001_0000_2000_1003, 45'h300);
   endtask
 
   task automatic run_redirects();

@@ -951,4 +951,72 @@ package ifu_ref_model;
     endfunction
   endclass
 
+  // issue arbiter of one port: credits, the last selection and the registered reload and charge
+  class ifu_arbiter_model;
+    bit [3:0] weight [16];
+    bit [3:0] credit [16];
+    int last;
+    int charged;
+    bit reload_due;
+
+    function new(bit [63:0] weights);
+      for (int w = 0; w < 16; w++) begin
+        weight[w] = weights[4 * w +: 4] == 0 ? 4'd1 : weights[4 * w +: 4];
+        credit[w] = 0;
+      end
+      last = 15;
+      charged = -1;
+      reload_due = 0;
+    endfunction
+
+    function ifu_arbiter_model copy();
+      ifu_arbiter_model other = new(0);
+      other.weight = weight;
+      other.credit = credit;
+      other.last = last;
+      other.charged = charged;
+      other.reload_due = reload_due;
+      return other;
+    endfunction
+
+    function bit [15:0] credited(bit [15:0] candidates);
+      bit [15:0] set;
+      for (int w = 0; w < 16; w++)
+        set[w] = candidates[w] && credit[w] != 0;
+      return set;
+    endfunction
+
+    // first wave of the set after the last selection, wrapping
+    function int next_in_order(bit [15:0] set);
+      for (int i = 1; i <= 16; i++)
+        if (set[(last + i) % 16])
+          return (last + i) % 16;
+      return -1;
+    endfunction
+
+    function int choose(bit [15:0] candidates);
+      bit [15:0] set = credited(candidates);
+      return next_in_order(set != 0 ? set : candidates);
+    endfunction
+
+    // the edge that ends a cycle, with that cycle's selection (-1 for none) and reload request
+    function void advance(int pick, bit reload);
+      if (reload_due)
+        credit = weight;
+      if (charged >= 0 && credit[charged] != 0)
+        credit[charged]--;
+      charged = pick;
+      reload_due = reload;
+      if (pick >= 0)
+        last = pick;
+    endfunction
+
+    function string key();
+      string text = $sformatf("%0d %0d %0d", last, charged, reload_due);
+      for (int w = 0; w < 16; w++)
+        text = {text, $sformatf(" %0d", credit[w])};
+      return text;
+    endfunction
+  endclass
+
 endpackage
