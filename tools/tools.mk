@@ -19,9 +19,14 @@ lint:
 TEST ?= workload
 SEED ?= 1
 
+# the bench reports by its last line, so the target reads it
+SIM_LOG = $(BUILD_DIR)/sim/$(TEST)_$(SEED).log
+
 sim:
-	$(SIM) $(STDCELL_MODELS) models/*.v $(RTL_FILES) tb/ifu_ref_model.sv tb/grimsby_ifu_tb.sv \
-	  --top grimsby_ifu_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952
+	mkdir -p $(BUILD_DIR)/sim
+	set -o pipefail; $(SIM) $(STDCELL_MODELS) models/*.v $(RTL_FILES) tb/ifu_ref_model.sv tb/grimsby_ifu_tb.sv \
+	  --top grimsby_ifu_tb --seed $(SEED) +test=$(TEST) +period_ns=0.952 | tee $(SIM_LOG)
+	grep -q '^BENCH PASS' $(SIM_LOG)
 
 # sign-off support checks
 # $(call simulate,TOP,FILES AND PLUSARGS); netlists run from X without delays
