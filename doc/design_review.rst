@@ -11,7 +11,8 @@ specification. R15 to R24 are faults found later, by the model checking, the
 trial placement, the sign-off runs and the testbench, and their fixes are in
 the specification and the RTL. R25 to R30 come from a review of the changed
 Unit queues section, in which a pop counts in its own cycle, by a reviewer
-who had only the requirements and the specification.
+who had only the requirements and the specification. R31 came up while the
+bench's model of the weighted selection was written from the specification.
 
 Bench runs are named as in Verification, section Runs. Sign-off checks are
 named by the group that reports them. The model runs are those of Model
@@ -336,3 +337,13 @@ its counterexample.
        below it before it accepts again.
      - The lowered-threshold check (Verification, Runs). The first cycle of
        the new threshold is not visible at the ports and is not tested
+   * - R31
+     - Bench model of the weighted selection, written from the
+       specification: Weighted selection did not say whether a cycle in
+       which ``fill_we`` blocks the selection still reloads the credits when
+       no ready wave has credit. The RTL reloads then.
+     - low
+     - Weighted selection states the RTL's behaviour. No design change.
+     - ``arbitration``: the pick order check (Verification, Pick order
+       check), which accepts both outcomes of such a cycle and so does not
+       test this rule

@@ -288,6 +288,8 @@ charge in the same cycle as a reload applies after the reload. Credits reset
 to 0, so the first selection after reset reloads them.
 
 The arbiter selects nothing in a cycle in which its port's ``fill_we`` is 1.
+A reload still starts in that cycle when waves are ready and none has credit
+left.
 
 Hold rules
 ----------
