@@ -159,77 +159,36 @@ commands and ``make final gds`` had nothing to do.
 Full run
 ========
 
-The full run of the new ``.ci/run``, with the flow, has not been made yet.
-Its summary table replaces the figures marked as expected above.
+Run 3 is ``.ci/run`` in a fresh clone of commit 79a6a90 with an empty
+``HOME`` (``env -i``), on the 15 CPUs of the machine, the flow included. A
+whole sign-off's timing audit and other jobs in other clones used one to four
+CPUs beside it. It ended with
+exit status 0 after 913 s (15 min 13 s)::
 
-.. list-table::
-   :header-rows: 1
+  step             result    started  seconds
+  tools            passed          0        0
+  function         passed          0      533
+  reset-x-rtl      passed        533        0
+  place            passed          0       61
+  gate-place       passed         61        0
+  early            passed        533      379
+  floorplan        passed        533       39
+  flow             passed         61      148
+  gate-route       passed        209        0
+  cell-models      passed        209        0
+  equivalence      passed        209       26
+  scan             passed        209       17
+  reset-x-netlist  passed        226        1
+  vt-mix           passed        227       20
+  routed-layers    passed        235      132
+  wall time: 913 s
+  failed steps: none
+  15 passed, 0 failed
 
-   * - step
-     - CPUs
-     - started, s
-     - time, s
-   * - tools
-     - any
-     - not yet run
-     - not yet run
-   * - function
-     - 8 to 14
-     - not yet run
-     - not yet run
-   * - reset-x-rtl
-     - 8 to 14
-     - not yet run
-     - not yet run
-   * - place
-     - 0 to 7
-     - not yet run
-     - not yet run
-   * - gate-place
-     - 0 to 7
-     - not yet run
-     - not yet run
-   * - early
-     - 8 to 11
-     - not yet run
-     - not yet run
-   * - floorplan
-     - 12 to 14
-     - not yet run
-     - not yet run
-   * - flow
-     - 0 to 7
-     - not yet run
-     - not yet run
-   * - gate-route
-     - 0 to 7
-     - not yet run
-     - not yet run
-   * - cell-models
-     - 0 to 7
-     - not yet run
-     - not yet run
-   * - equivalence
-     - first free queue
-     - not yet run
-     - not yet run
-   * - scan
-     - first free queue
-     - not yet run
-     - not yet run
-   * - reset-x-netlist
-     - first free queue
-     - not yet run
-     - not yet run
-   * - vt-mix
-     - first free queue
-     - not yet run
-     - not yet run
-   * - routed-layers
-     - first free queue
-     - not yet run
-     - not yet run
-   * - whole run
-     -
-     - 0
-     - not yet run
+The flow reached the GDS in 209 s and the routed checks on its CPUs ended
+at 367 s. The side CPUs set the critical path, as expected: the function
+sign-off (533 s, mutants the longest part) and then the early sign-off
+(379 s). Starting the early sign-off on the flow's CPUs once the routed
+checks end, instead of after the function sign-off, would take about
+three more minutes off; the run already meets the aim of 30 minutes, so
+the schedule stays as it is.
