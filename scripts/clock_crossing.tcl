@@ -5,6 +5,7 @@ foreach variable {FLOW_DIR CROSSING_CORNER CROSSING_DESIGN CROSSING_SPEF CROSSIN
   }
 }
 set timing_corner $::env(CROSSING_CORNER)
+source [file join [file dirname [info script]] read_corner.tcl]
 set lines {}
 
 proc out {text} {
@@ -16,28 +17,7 @@ proc out {text} {
 # design and parasitics of one corner
 if {[catch {
   source $::env(FLOW_DIR)/setup.tcl
-  switch $timing_corner {
-    slow {set libraries $liberty_files}
-    fast {set libraries $fast_liberty_files}
-    default {error "corner $timing_corner is neither slow nor fast"}
-  }
-  foreach path [list $::env(CROSSING_DESIGN) $::env(CROSSING_SPEF)] {
-    if {![file readable $path] || [file size $path] == 0} {
-      error "cannot read $path"
-    }
-  }
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  foreach name $macro_names {
-    read_lef $platform/lef/$name.lef
-  }
-  foreach file $libraries {
-    read_liberty $file
-  }
-  read_def $::env(CROSSING_DESIGN)
-  read_spef $::env(CROSSING_SPEF)
+  read_corner $timing_corner $::env(CROSSING_DESIGN) $::env(CROSSING_SPEF)
 
   # functional mode as sign-off times it, with scan_en held low
   set scan_en_free 0

@@ -5,6 +5,7 @@ foreach variable {FLOW_DIR CLOCK_CORNER CLOCK_DESIGN CLOCK_SPEF CLOCK_REPORT} {
   }
 }
 set timing_corner $::env(CLOCK_CORNER)
+source [file join [file dirname [info script]] read_corner.tcl]
 set port_share 0.05
 set port_floor 30.0
 set failures 0
@@ -44,28 +45,7 @@ proc group_line {label values} {
 # design and parasitics of one corner
 section inputs {
   source $::env(FLOW_DIR)/setup.tcl
-  switch $timing_corner {
-    slow {set libraries $liberty_files}
-    fast {set libraries $fast_liberty_files}
-    default {error "corner $timing_corner is neither slow nor fast"}
-  }
-  foreach path [list $::env(CLOCK_DESIGN) $::env(CLOCK_SPEF)] {
-    if {![file readable $path] || [file size $path] == 0} {
-      error "cannot read $path"
-    }
-  }
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  foreach name $macro_names {
-    read_lef $platform/lef/$name.lef
-  }
-  foreach file $libraries {
-    read_liberty $file
-  }
-  read_def $::env(CLOCK_DESIGN)
-  read_spef $::env(CLOCK_SPEF)
+  read_corner $timing_corner $::env(CLOCK_DESIGN) $::env(CLOCK_SPEF)
 
   # The SDC takes the port budgets from the built tree's mean arrival.
   set ::clock_tree_built 1
