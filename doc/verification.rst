@@ -447,8 +447,10 @@ Each of the project's own checks was seen to fail on a bad input once.
        ``router violations: 3``, one without the slack line, and a missing log
      - FAIL for each, exit 1
    * - ``make equiv``
-     - ``make equiv-bad``: the inverter between the ``s_axi_bvalid``
-       register and its port made a buffer
+     - ``make equiv-bad``: the gate that drives ``s_axi_bvalid``'s output
+       buffer swapped for another of the same pins (an inverter for a
+       buffer, an AND2 for an OR2 and the reverse); on the layout of commit
+       c8b51b6 an AND2 became an OR2
      - not equivalent, exit 1
    * - ``make scan-sim``
      - ``make scan-sim-bad``: chain 0 one flop longer in the chain report
