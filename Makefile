@@ -4,6 +4,7 @@ CONFIG = signoff/$(DESIGN).toml
 
 include flow/flow.mk
 include model/model.mk
+include flow/eco_damage.mk
 
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
