@@ -272,18 +272,7 @@ dict for {name net} $touched {
 puts "eco damage: wires of [dict size $touched] nets destroyed"
 global_route -end_incremental -congestion_report_file $reports/eco_damage_congestion.rpt
 set drc_report $reports/eco_damage_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-set drc_count 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {[regexp -nocase {^\s*violation type} $line]} {
-      incr drc_count
-    }
-  }
-  close $file
-}
+set drc_count [route_detailed $drc_report]
 puts "eco damage: router violations: $drc_count"
 if {$drc_count > 0} {
   error "eco damage: the damaged copy has $drc_count router violations, see $drc_report"

@@ -147,18 +147,7 @@ global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.
 
 # detailed route
 set drc_report $reports/7_eco_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-set drc_count 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {[regexp -nocase {^\s*violation type} $line]} {
-      incr drc_count
-    }
-  }
-  close $file
-}
+set drc_count [route_detailed $drc_report]
 puts "router violations: $drc_count"
 puts "antenna violations after routing: [check_antennas -report_file $reports/7_eco_antenna.rpt]"
 

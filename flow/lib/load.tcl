@@ -43,3 +43,21 @@ proc prepare_timing {} {
   source $platform/setRC.tcl
   set_dont_use $dont_use
 }
+
+# detailed route between the signal layers, giving the count of violations left
+proc route_detailed {drc_report} {
+  global signal_layers
+  detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  set drc_count 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+      if {[regexp -nocase {^\s*violation type} $line]} {
+        incr drc_count
+      }
+    }
+    close $file
+  }
+  return $drc_count
+}
