@@ -5,16 +5,19 @@ Grimsby-IFU Integration
 ``grimsby_ifu`` is handed to chip integration as a hard block. It is the
 bundle fetch and slot-steering unit of one shader core, closed flat on ASAP7
 with RVT and LVT cells only at 1.05 GHz (``core_clk`` period 0.952 ns) at the
-SS corner. The routed block holds 92,888 standard cells and 12 SRAM macros.
+SS corner. The routed block holds 88,180 standard cells and 12 SRAM macros.
 Its ports and their protocols are specified in Ports and Registers, and its
 function in Grimsby-IFU Specification.
 
-The block is signed off. The whole sign-off run on the layout built from
-commit 0a7ab6d ended in ``SIGNOFF PASS`` with 28 checks passed (Run records,
-Final sign-off). Every figure below comes from that run unless its table or
-sentence names one of the project's own reports, and those reports were run
-on the same routed layout. ``make views`` writes the hand-off views from the
-routed database, among them the LEF and Liberty abstracts and the pin order.
+The block is signed off. The whole sign-off of release 1.0 ended in
+``SIGNOFF PASS`` (Run records, Release sign-off). Every figure below comes
+from the whole sign-off runs on the layout that the flow builds from commit
+c8b51b6 and every later commit up to the release, which is the same layout
+byte for byte, unless its table or sentence names one of the project's own
+reports, and those reports were run on the same layout. Power and IR drop
+come from the run with ``--record`` at commit 5c54d23, whose bench is the
+release's. ``make views`` writes the hand-off views from the routed database,
+among them the LEF and Liberty abstracts and the pin order.
 
 
 Outline and layers
@@ -55,12 +58,12 @@ from the routed layout's DEF.
      - ``ic_req_`` (56), ``ic_fill_`` (313)
      - 369
      - M5
-     - x 51.036 to 143.964 um
+     - x 48.732 to 143.964 um
    * - south
      - ``lit0_``
      - 78
      - M5
-     - x 4.764 to 19.548 um
+     - x 5.340 to 20.124 um
    * - south
      - ``q_*``, six queues of 66
      - 396
@@ -70,7 +73,7 @@ from the routed layout's DEF.
      - ``lit1_``
      - 78
      - M5
-     - x 172.380 to 187.164 um
+     - x 170.460 to 186.396 um
    * - east
      - ``redir_``
      - 54
@@ -113,7 +116,7 @@ phase 0, at x = 0.016 um + 0.192 um * k for k from 0 to 1,002 (1,003
 tracks). Each is blocked over the full height of the die by an obstruction
 of the M7 wire width (0.032 um), and the block has no wire, pin or via
 enclosure on any of them. ``make check-routed`` confirms this on the
-routed layout (1,003 of 3,009 tracks blocked, 45,126 M7 shapes checked).
+routed layout (1,003 of 3,009 tracks blocked, 48,224 M7 shapes checked).
 
 The top may route on these tracks at the minimum M7 width of 0.032 um, from
 the north edge to the south edge. A wider wire would break the spacing to
@@ -164,7 +167,7 @@ Static IR drop
 --------------
 
 The sign-off computed the static drop at the typical corner (0.7 V) at the
-workload's power of 100.0 mW, about 143 mA on each net, with the
+workload's power of 101.6 mW, about 145 mA on each net, with the
 specification's 1.5 mW allowed for each macro. It held every M9 strap at the
 ideal supply over its whole length.
 
@@ -203,11 +206,14 @@ Insertion delay
 ---------------
 
 Each clock pin drives its own tree, and the two share no cell. The
-``axi_clk`` root was padded to ``core_clk``'s mean insertion at the fast
-corner. The port budgets count from the mean clock arrival at the block's
-registers, so a top register that talks to a port is balanced when its clock
-arrives that much after the block's pin. The macros are clocked from the
-register tree and talk only to registers inside the block.
+``axi_clk`` root was padded with five buffers towards ``core_clk``'s mean
+insertion at the fast corner. After routing the mean arrival at the
+``axi_clk`` registers is 2.6 ps later than at the ``core_clk`` registers at
+FF and 13.3 ps later at SS. The port budgets count from the mean clock
+arrival at the block's registers, so a top register that talks to a port is
+balanced when its clock arrives that much after the block's pin. The macros
+are clocked from the register tree and talk only to registers inside the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -220,38 +226,38 @@ register tree and talk only to registers inside the block.
      - FF mean (range)
    * - ``core_clk`` registers
      - sign-off
-     - 18,596
-     - 257.7 (245.9 to 273.4)
-     - 156.8 (147.7 to 166.5)
+     - 18,590
+     - 275.1 (263.3 to 287.5)
+     - 167.2 (157.4 to 177.5)
    * - ``core_clk`` port registers
      - clock report
-     - 1,122
-     - 261.0 (248.0 to 274.6)
-     - 159.0 (149.3 to 166.6)
+     - 1,170
+     - 275.5 (265.0 to 287.4)
+     - 167.4 (158.9 to 176.9)
    * - ``core_clk`` macro clock pins
      - clock report
      - 16
-     - 274.3 (266.0 to 284.9)
-     - 165.1 (158.9 to 170.1)
+     - 280.8 (274.3 to 283.3)
+     - 172.3 (169.4 to 175.0)
    * - ``axi_clk`` registers
      - sign-off
      - 113
-     - 261.7 (260.6 to 262.8)
-     - 156.6 (155.5 to 157.8)
+     - 288.4 (287.0 to 288.9)
+     - 169.8 (169.0 to 170.3)
    * - ``axi_clk`` port registers
      - clock report
      - 110
-     - 261.7 (260.7 to 262.7)
-     - 156.4 (155.5 to 157.5)
+     - 288.2 (286.7 to 288.7)
+     - 169.5 (168.6 to 170.0)
 
 Times are in ps from the clock pin. The clock report (``make clock-report``)
 takes each pin's arrival midway between its early and late arrival, and
 counts as port registers those on a path from or to a port.
 
-The spread of ``core_clk`` arrivals over all registers is 27.5 ps at SS and
-18.8 ps at FF, and ``axi_clk``'s is 2.2 ps. The port registers of ``core_clk``
-lie within 15.6 ps of the mean at SS and 9.7 ps at FF, against the
-sign-off's limit of 47.6 ps. The worst clock-pin slew is 27.4 ps at the
+The spread of ``core_clk`` arrivals over all registers is 24.2 ps at SS and
+20.2 ps at FF, and ``axi_clk``'s is 1.9 ps. The port registers of
+``core_clk`` lie within 12.4 ps of the mean at SS and 10.3 ps at FF, against
+the sign-off's limit of 47.6 ps. The worst clock-pin slew is 29.3 ps at the
 typical corner.
 
 Skew between the clock pins
@@ -266,15 +272,18 @@ uncertainty and the 5% derates.
 ===========================  =========  ===========  ==========
 direction                    endpoints  setup at SS  hold at FF
 ===========================  =========  ===========  ==========
-``core_clk`` to ``axi_clk``  46         +313.4 ps    +30.6 ps
-``axi_clk`` to ``core_clk``  448        +135.6 ps    +31.4 ps
+``core_clk`` to ``axi_clk``  46         +290.1 ps    +29.7 ps
+``axi_clk`` to ``core_clk``  448        +103.2 ps    +40.3 ps
 ===========================  =========  ===========  ==========
 
 A late ``axi_clk`` pin costs hold into ``axi_clk`` and setup out of it, and an
 early one costs the other two. The ``axi_clk`` pin may therefore rise at most
-30.6 ps after the ``core_clk`` pin and at most 31.4 ps before it, and the top
+29.7 ps after the ``core_clk`` pin and at most 40.3 ps before it, and the top
 must keep the two within that window at every corner. The worst of these
-paths lie in the AXI handshake of the control registers.
+paths lie in the control registers. Into ``axi_clk`` they carry the core
+reset to the AXI side (``u_csr.reset_hold`` to ``u_csr.core_reset_seen`` for
+hold), and into ``core_clk`` they are the AXI request handshake
+(``u_csr.req`` to ``u_csr.ack`` for hold).
 
 
 Resets
@@ -355,34 +364,36 @@ Full scan uses 16 chains, chain ``n`` from ``scan_in[n]`` to
 ``core_clk`` flops. Shift mode runs both clocks at 10 ns (100 MHz) with
 ``scan_en`` at 1. ``scan_en`` is also the test enable of every clock gate, so
 every register shifts, and it must be 0 in functional mode. In the routed
-layout's final report it drives 18,815 pins through a tree of 4,055 buffers
+layout's final report it drives 18,809 pins through a tree of 1,993 buffers
 and inverters in 15 levels.
 
 ======  ==========  ======  =========
 chain   clock       flops   inverting
 ======  ==========  ======  =========
 0       core_clk    1,240   no
-1       core_clk    1,240   no
+1       core_clk    1,239   yes
 2       core_clk    1,239   yes
-3       core_clk    1,240   no
+3       core_clk    1,239   yes
 4       core_clk    1,239   yes
 5       core_clk    1,240   no
-6       core_clk    1,240   no
+6       core_clk    1,239   yes
 7       core_clk    1,239   yes
-8       core_clk    1,240   no
+8       core_clk    1,239   yes
 9       core_clk    1,239   yes
-10      core_clk    1,240   no
+10      core_clk    1,239   yes
 11      core_clk    1,239   yes
-12      core_clk    1,240   no
+12      core_clk    1,239   yes
 13      core_clk    1,239   yes
 14      core_clk    1,240   no
 15      axi_clk     111     yes
 ======  ==========  ======  =========
 
-The chains hold 18,705 scan flops. An inverting chain delivers at
+The chains hold 18,699 scan flops. An inverting chain delivers at
 ``scan_out`` the complement of the bits shifted in. The table is the stitch
-report of the placed layout, and ``make scan-chains`` matched it to the
-routed layout and ``make scan-sim`` shifted through all 16 chains.
+report of the placed layout. The clock tree stage reorders the flops of each
+chain along the clock leaves and keeps every chain's flops and both ends.
+``make scan-chains`` matched the report to the routed layout and ``make
+scan-sim`` shifted through all 16 chains.
 
 The four reset synchronizer flops (``u_reset_sync_core`` and
 ``u_reset_sync_axi``, two each) are the only flops off the chains. The macros
@@ -436,26 +447,28 @@ delay), with a minimum of 0 on every port. Inputs are driven by
        first synchronizer flop, with no hold check
 
 Shift mode keeps the functional budgets on the other ports. The worst setup
-slack in func is +35.7 ps at SS, and the worst hold slack in either mode is
-+4.4 ps at FF (``scan_in[5]`` into chain 5). The chip has not been timed flat
-with the block, so the hold margin that the block keeps in the chip is
-unchecked.
+slack in func is +34.5 ps at SS (``q_valu1_ready`` into the occupancy count
+of its queue), and the worst hold slack in either mode is +9.0 ps at FF
+(``s_axi_wdata[7]`` into its write data register). The chip has not been
+timed flat with the block, so the hold margin that the block keeps in the
+chip is unchecked.
 
 
 Power, macros and cells
 =======================
 
-The power on the testbench's workload run (7.92 us at 0.952 ns, resident
-loops on all 32 waves) is an estimate of 100.0 mW at the typical corner.
+The power on the testbench's workload run (27,279 ``core_clk`` cycles at
+0.952 ns, resident loops on all 32 waves) is an estimate of 101.6 mW at the
+typical corner.
 
 ===========================  ========
 part                         mW
 ===========================  ========
 macros                       65.0
-sequential cells             18.7
-combinational cells          8.3
-clock tree                   8.0
-total                        100.0
+sequential cells             19.1
+combinational cells          9.3
+clock tree                   8.2
+total                        101.6
 of it leakage                1.6
 ===========================  ========
 
@@ -475,14 +488,14 @@ every cell but taps, fill and macros.
 ==========  ======  ======  ====  =========
 stage       RVT     LVT     SLVT  RVT share
 ==========  ======  ======  ====  =========
-placement   62,257  22,490  0     73.5%
-clock tree  70,754  20,552  0     77.5%
-routed      72,336  20,552  0     77.9%
-final       72,336  20,552  0     77.9%
+placement   64,575  20,269  0     76.1%
+clock tree  71,218  15,658  0     82.0%
+routed      71,191  16,989  0     80.7%
+final       71,191  16,989  0     80.7%
 ==========  ======  ======  ====  =========
 
-The routed layout's final report counts 86,478 logic cells, 5,271 hold
-buffers, 1,029 clock buffers and inverters and 110 clock gates, beside 3,466
+The routed layout's final report counts 83,907 logic cells, 2,759 hold
+buffers, 1,404 clock buffers and inverters and 110 clock gates, beside 3,466
 taps. The merged GDS holds no SLVT cell (``make gds-vt``).
 
 
@@ -491,13 +504,12 @@ Open items
 
 * The macros' views are typical-only, so timing through them, the power and
   the IR drop are estimates. The macros have no layout in the block's GDS.
-* The block has 92,888 cells after the clock tree and hold repair, above
-  the plan's 85,000.
-* With mixed bundles the all-or-none accept blocks at the head of each port,
-  and the sustained rate is 5,999 slots per 1,000 cycles. Ports that name
-  disjoint queues reach 6,000.
+* The block has 84,844 cells at placement, within the plan's 85,000, and
+  88,180 after the clock tree and hold repair.
 * The two-cycle reset minimum is not exercised by any run, and the chip has
   not been timed flat with the block.
-* The ECO stage (``make eco``) is written but stays outside the default
-  flow, and the fill-error reset mutant survives because no port can
-  observe it.
+* The ECO stage (``make eco``) stays outside the default flow. It was shown
+  on a damaged copy of this layout (Run records, ECO stage on a damaged
+  copy).
+* One mutant survives in the whole sign-off (29 of 30 caught). It removes
+  the reset of a wave's fill-error bits, which no port can observe.

@@ -97,3 +97,51 @@ run that decided something is in the file named in the last column.
      - 18,424
      - 92,888
      - signoff_final.rst
+   * - pops counted in their own cycle, fill and redirect windows
+     - ec7a9db
+     - 17
+     - placement
+     - +17.9
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - throughput.rst
+   * - chains ordered along the clock leaves
+     - 0a7ab6d with the reorder of b69b58b
+     - 17
+     - GDS, timing sign-off
+     - +27.7
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - not kept
+     - 89,726
+     - growth.rst
+   * - frozen outline, queue and fetch changes, reorder
+     - c8b51b6
+     - 17
+     - GDS, whole sign-off
+     - +28.4
+     - 0.0
+     - +9.2
+     - 0
+     - 0
+     - 18,121
+     - 88,180
+     - growth.rst, signoff_release.rst
+   * - ECO stage on a damaged copy
+     - c8b51b6, damage and stage of dc24cf4
+     - 17
+     - ECO, timing sign-off
+     - +6.4
+     - 0.0
+     - +0.9
+     - not run
+     - 0
+     - not kept
+     - not kept
+     - eco.rst

@@ -69,10 +69,11 @@ clock-to-output arcs to every output, minimum period and pulse width on
 ``core_clk`` and ``axi_clk``, the clock tree's insertion, and every pin's
 capacitance. ``scan_en`` has its pin and capacitance but no arc, because func
 holds it at 0. The resets have a setup arc to their clock and no hold arc,
-as their exception says. The timing model gives 18,162 um2, the area of its
-cells, and the script replaces it with the outline (30,987 um2), which is
-what the block takes at the top. Leakage is the power report's total at the
-corner, with the macros' typical-only views, so it is an estimate.
+as their exception says. On the layout of commit c8b51b6 the timing model
+gives 17,860 um2, the area of its cells, read from a copy written in a
+scratch session. The script replaces it with the outline (30,987 um2), which
+is what the block takes at the top. Leakage is the power report's total at
+the corner, with the macros' typical-only views, so it is an estimate.
 
 =================  ==========  ==========
 figure             SS          FF
@@ -80,15 +81,16 @@ figure             SS          FF
 setup arcs         479         479
 hold arcs          477         477
 output arcs        1,272       1,272
-leakage            1.909 mW    1.566 mW
+leakage            1.883 mW    1.564 mW
 =================  ==========  ==========
 
-Variants of the SS abstract were written from the same database in scratch
-sessions to see what the SDC changes. The file was byte for byte the same with and
-without ``set_driving_cell`` and with and without any port delay. Without
-the derates the setup and hold arcs moved (``redir_valid`` setup from
-50.4 ps to 27.1 ps, ``ic_fill_error`` hold from 138.7 ps to 119.9 ps) and
-the clock-to-output arcs did not. The checks therefore carry the block's
+Variants of the SS abstract were written from the routed database of commit
+0a7ab6d in scratch sessions to see what the SDC changes, and were not
+written again for the later layout. The file was byte for byte the same
+with and without ``set_driving_cell`` and with and without any port delay.
+Without the derates the setup and hold arcs moved (``redir_valid`` setup
+from 50.4 ps to 27.1 ps, ``ic_fill_error`` hold from 138.7 ps to 119.9 ps)
+and the clock-to-output arcs did not. The checks therefore carry the block's
 5% derates, and a top's derate falls on the output arcs once, as it does on
 a flat path.
 
@@ -100,48 +102,51 @@ twice: in the flat routed design with its SS parasitics, and as the SS
 abstract in a wrapper of one instance. Both read the same SDC (the func
 constraints without drivers and reference pins). Slack is in ps. These are
 not sign-off figures: with port delays counted from the clock edge at the
-port, the clock insertion (258 ps mean for ``core_clk`` at SS) falls on the
-outputs' setup and on the inputs' hold.
+port, the clock insertion (275 ps mean for ``core_clk`` at SS) falls on the
+outputs' setup and on the inputs' hold. The table comes from the routed
+database of commit c8b51b6.
 
 ====================  ==========  ==========  ======  ==========  ==========  ======
 port                  setup,      setup,      diff    hold,       hold,       diff
                       flat        abstract            flat        abstract
 ====================  ==========  ==========  ======  ==========  ==========  ======
-ic_req_valid          -122.5      -123.0      -0.6    380.4       380.2       -0.2
-ic_req_addr[20]       104.2       104.0       -0.2    360.7       360.6       -0.1
-ic_req_ready          428.5       428.5       0.0     -160.6      -160.6      0.0
-ic_fill_valid         393.7       393.7       0.0     -177.2      -177.2      0.0
-ic_fill_data[128]     595.9       595.9       0.0     -161.1      -161.1      0.0
-ic_fill_ready         -108.0      -108.7      -0.6    372.7       372.4       -0.2
-redir_valid           333.1       335.4       2.3     -159.5      -159.5      0.0
-redir_pc[30]          461.9       461.9       0.0     -169.9      -169.9      0.0
-redir_ready           -125.9      -126.5      -0.6    433.2       433.1       -0.1
-q_valu0_valid         -65.3       -65.9       -0.6    403.5       403.5       0.0
-q_salu_data[40]       10.9        10.7        -0.2    355.8       355.7       -0.1
-q_tex_ready           343.8       343.8       0.0     -166.7      -166.7      0.0
-lit0_req_valid        427.5       427.5       0.0     -171.8      -171.8      0.0
-lit0_resp_data[10]    63.2        63.0        -0.2    347.9       347.8       -0.1
-lit1_req_ptr[2]       545.9       545.9       0.0     -164.8      -164.8      0.0
-lit1_req_ready        -121.1      -121.7      -0.6    382.9       382.8       -0.2
-s_axi_awvalid         1038.5      1038.5      0.0     -157.3      -157.3      0.0
-s_axi_wdata[5]        1189.4      1189.4      0.0     -203.2      -203.2      0.0
-s_axi_rdata[17]       591.1       591.0       -0.2    411.2       411.0       -0.2
-s_axi_bvalid          576.1       575.9       -0.2    402.6       402.4       -0.2
+ic_req_valid          -152.2      -152.8      -0.6    393.7       393.5       -0.2
+ic_req_addr[20]       84.2        84.0        -0.2    376.9       376.9       -0.1
+ic_req_ready          385.7       385.7       0.0     -149.3      -149.3      0.0
+ic_fill_valid         357.8       357.8       0.0     -174.1      -174.1      0.0
+ic_fill_data[128]     558.9       558.9       0.0     -133.2      -133.2      0.0
+ic_fill_ready         -64.7       -65.4       -0.8    394.3       394.1       -0.2
+redir_valid           359.6       359.6       0.0     -184.5      -184.5      0.0
+redir_pc[30]          420.6       420.6       0.0     -134.1      -134.1      0.0
+redir_ready           -166.9      -167.5      -0.6    420.4       420.2       -0.2
+q_valu0_valid         -121.7      -122.4      -0.7    429.8       429.8       0.0
+q_salu_data[40]       1.3         1.0         -0.3    368.6       368.5       0.0
+q_tex_ready           341.3       341.3       0.0     -179.7      -186.1      -6.4
+lit0_req_valid        428.8       428.8       0.0     -166.6      -166.6      0.0
+lit0_resp_data[10]    50.9        50.7        -0.2    361.8       361.8       -0.1
+lit1_req_ptr[2]       556.2       556.2       0.0     -172.9      -172.9      0.0
+lit1_req_ready        -106.2      -106.9      -0.7    417.6       417.6       0.0
+s_axi_awvalid         1041.1      1041.1      0.0     -186.5      -186.5      0.0
+s_axi_wdata[5]        1208.7      1208.7      0.0     -222.6      -222.6      0.0
+s_axi_rdata[17]       611.4       611.2       -0.2    402.0       401.8       -0.2
+s_axi_bvalid          478.1       477.9       -0.2    431.6       431.4       -0.2
 ====================  ==========  ==========  ======  ==========  ==========  ======
 
-The abstract is within 0.6 ps of the flat design on every port but one, and
-pessimistic where it differs. The setup arc of ``redir_valid`` is 2.3 ps
-optimistic. Its worst flat path starts on a falling edge and passes a full
-adder whose input slew is 119 ps, where the abstract requires 66.6 ps of
-setup and the flat path needs 68.9 ps. The cause inside the timing model was
-not traced, and a top should leave that margin on the redirect inputs.
+The abstract is within 0.8 ps of the flat design on every port but one, and
+pessimistic wherever it differs. The hold arc of ``q_tex_ready`` is 6.4 ps
+pessimistic. Its worst flat path starts on a falling edge and passes two
+AO32 gates into a queue occupancy flop, and the cause inside the timing
+model was not traced. On the layout of commit 0a7ab6d the setup arc of
+``redir_valid`` was 2.3 ps optimistic, and on this layout it equals the flat
+path.
 
-The run used the routed database in the build folder (die 192.564 by
-160.92 um, setup +24.8 ps at SS and hold +7.7 ps at FF in the flow's final
-report). From an empty views folder ``make views`` took 137 s in one job and
-42 s with four, most of it in the Vt-mix reports, which read each stage's
-DEF. The Vt mix passed at every stage with no SLVT cell, at 73.5% RVT after
-placement and 77.9% after routing.
+The run used the routed database of commit c8b51b6 (die 192.564 by
+160.92 um, setup +28.4 ps at SS and hold +9.2 ps at FF in the flow's final
+report). From an empty views folder ``make views`` took 97 s in one job with
+four threads while a whole sign-off ran on the same machine. The Vt-mix
+reports, which read each stage's DEF, took 56 s of it. The Vt mix passed at
+every stage with no SLVT cell, at 76.1% RVT after placement and 80.7% after
+routing.
 
 Checks
 ======
@@ -152,7 +157,12 @@ corners) and the pin order as text, and compares each with the port list of
 ``rtl/grimsby_ifu.v`` that Yosys writes as JSON. All four name the 1,118 port
 bits with their directions and nothing else. ``make check-views-bad`` takes
 ``ic_req_ready`` out of each view and must see all four fail for that pin
-alone::
+alone. On the committed views of commit c8b51b6 the two targets gave::
+
+  PASS check-views (2 s): views: every RTL port stands in every view with its direction
+  PASS check-views-bad (1 s): views: 4 views fail
+
+and the failing run's log holds::
 
   FAIL lef .../bad/grimsby_ifu.lef: 1 missing (ic_req_ready)
   FAIL liberty .../bad/grimsby_ifu_ss.lib: 1 missing (ic_req_ready)
@@ -160,8 +170,10 @@ alone::
   FAIL pins .../bad/grimsby_ifu_pins.txt: 1 missing (ic_req_ready)
   views: 4 views fail
 
-Three builds of the views from the same database gave identical files, and
-sign-off's ``rebuilt`` check passed on the four committed views.
+The views of the build folder, those of a build of commit c8b51b6 from a
+fresh clone, and those written again from the first database with four
+threads in place of eight were byte for byte the same. The ``rebuilt`` check
+of the whole sign-off run on that layout passed on the four committed views.
 
 Not checked: no top has placed or routed against the LEF abstract, neither
 netlist was simulated, the mode SDCs were not read back by sign-off, and the

@@ -1,0 +1,77 @@
+================
+Release sign-off
+================
+
+Release 1.0 carries the RTL frozen at commit ec7a9db, the frozen outline,
+the scan chains ordered along the clock leaves and the checks added for
+the queue and arbiter changes. Its layout is built by the same flow inputs
+from commit c8b51b6 on. A build of c8b51b6 in a fresh clone gave a DEF and
+hand-off views equal byte for byte to those of the working build.
+
+Recording run
+=============
+
+The figures of the layout with the frozen outline had moved away from
+runs/signoff.csv: a whole run of the layout of c8b51b6 ended in ``SIGNOFF
+FAIL`` with every check passed but ``record``::
+
+  FAIL  record       15 of 18 items passed, 0 s
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_split_slots_per_kcycle
+          fail cell_area_um2: 14007, recorded as 14310 (within 286)
+          fail wire_length_um: 7.1236e+05, recorded as 6.7503e+05 (within 1.35e+04)
+
+The cell area fell with the netlist of the queue and fetch-control changes
+and the 2,500 hold buffers that the chain order saved. The wire grew by
+37 mm, 16 mm of it in the longer chains (the flop-to-flop distance along
+them, from the clock tree stage's log). ``make all views`` and ``signoff run
+signoff/grimsby_ifu.toml --record`` in a fresh clone of commit 5c54d23 with
+an empty ``build/`` then wrote the file anew (commit a93e890). It took 48
+minutes and ended in::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      4 of 4 items passed, 2 s
+  PASS  bench        16 of 16 items passed, 248 s
+  PASS  coverage     3 of 3 items passed, 322 s
+  PASS  mutants      2 of 2 items passed, 1100 s
+  PASS  slack        36 of 36 items passed, 902 s
+  PASS  ir           2 of 2 items passed, 1517 s
+  PASS  drc          3 of 3 items passed, 1054 s
+  PASS  lvs          7 of 7 items passed, 545 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  figures: bench_split_slots_per_kcycle=6000 bench_slots_per_kcycle=6000
+  bench_shuffled_slots_per_kcycle=5999.2 bench_burst_slots_per_kcycle=8000
+  bench_latency_cycles=6 synth_cells=75287 die_area_um2=30987
+  core_area_um2=30229 cell_area_um2=14007 wire_length_um=7.1236e+05
+  power_mw=101.58 period_ns=0.952 setup_slack_ns=0.034464
+  hold_slack_ns=0.009021 timed_endpoints=78528 exceptions=4
+  excepted_endpoints=8 max_delays_ns=10.952
+  SIGNOFF PASS grimsby_ifu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=========================  ===================  ===================
+figure                     final run (0a7ab6d)  recording run (5c54d23)
+=========================  ===================  ===================
+verdict                    PASS, 28 passed      PASS, 29 passed
+setup slack, SS            +35.7 ps             +34.5 ps
+hold slack, FF             +4.4 ps              +9.0 ps
+static IR drop, VDD        1.65%                1.65%
+sustained slots per kcyc   6,000 (split mix)    6,000.0 (mixed workload)
+coverage, lines/branches   100% / 100%          99.5% / 99.7%
+mutants, all / control     28 of 30 / 20 of 20  29 of 30 / 20 of 20
+cells after routing        92,888               88,180
+cell area                  14,310 um2           14,007 um2
+wire length                675.0 mm             712.4 mm
+power                      100.0 mW             101.6 mW
+=========================  ===================  ===================
+
+The lock check compared the project with the locked limits, and the goals
+include the frozen outline (30,987 um2 within 30,900 to 31,000 um2). The
+only surviving mutant removes the reset of one wave's fill-error bits,
+which no port can observe (Verification, Mutants). Paths through the
+macros and the power and IR figures rest on typical-only macro views and
+are estimates.
+
+Release run
+===========
+
+The release run is recorded here once it has been made.

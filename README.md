@@ -12,60 +12,81 @@ at 1.05 GHz (0.952 ns) at the SS corner. `QUEUE_DEPTH` is 17.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the layout of commit 0a7ab6d
-(run records, Final sign-off), unless the row names another source. The
-bench has since gained reads of the snapshot registers after each reset
-(commit bc11625), for which lock, design, bench, coverage, mutants and goals
-were run again.
+Figures are from the whole sign-off run with `--record` in a fresh clone of
+commit 5c54d23 with an empty `build/` (run records, Release sign-off), unless
+the row names another source. Its layout is the one that every later commit
+builds. Slack is from sign-off's own timer.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 0.952 ns (1.05 GHz) at SS, 0.63 V, 100 C | setup slack +35.7 ps (func), +4.72 ns (shift) | sign-off `slack` |
-| hold | 8 ps uncertainty, both modes | hold slack +4.4 ps at FF | sign-off `slack` |
+| core_clk | 0.952 ns (1.05 GHz) at SS, 0.63 V, 100 C | setup slack +34.5 ps (func), +4.70 ns (shift) | sign-off `slack` |
+| hold | 8 ps uncertainty, both modes | hold slack +9.0 ps at FF in both modes | sign-off `slack` |
 | uncertainty, derates, port budgets | 30/55/8 ps, 5% OCV, 380/475/430/520/760 ps | held by the SDC | sign-off `sdc`, `constrained`, `exceptions` |
-| clock skew, port registers | sign-off's 5% or 30 ps | 27.5 ps skew; port registers within 15.6 ps of the mean | sign-off `clocks` |
-| latency, selection to queue write | at most 7 cycles | 6 | bench `latency` |
-| burst throughput | 8 slots a clock | 8,000 slots per 1,000 cycles | bench `workload` |
-| sustained throughput | 6 slots a clock | 6,000 slots per 1,000 cycles (port-disjoint queues); 5,999 with mixed bundles | bench `workload` |
+| clock skew, port registers | sign-off's 5% or 30 ps | core_clk port registers within 12.4 ps of their mean at SS (limit 47.6 ps) | sign-off `clocks` |
+| latency, selection to queue write | at most 7 cycles | 6 | bench `latency`, sign-off `goals` |
+| burst throughput | 8 slots a clock | 8,000 slots per 1,000 cycles | bench `workload`, sign-off `goals` |
+| sustained throughput | 6 slots a clock | 6,000.0 slots per 1,000 cycles on the mixed workload over 10,000 cycles; 5,999.2 on the shuffled mix (not a target) | bench `workload`, sign-off `goals` |
 | queue depth | 8 to 30, planned 24 | 17 (run records, Setting QUEUE_DEPTH) | synthesis and placement survey |
 | queue ride-out | half the depth | 8 cycles of stall ridden out | bench `full`, `workload` |
-| Vt | no SLVT, RVT at least 30% | no SLVT instance or GDS cell; RVT 77.9% | `make vt-all` |
-| utilization | 56% starting, 1.2:1 | 55.9% at the floorplan, core aspect 1.199; 60.9% routed | `make check-floorplan`, sign-off `placement` |
-| static IR drop | 3% on VDD and VSS, 1.5 mW a macro | 1.65% | sign-off `ir` |
-| layers | signals M1 to M7, one in three M7 tracks reserved | met; 1,004 of 3,011 M7 tracks blocked | `make check-routed`, sign-off `routing` |
-| instances | about 85,000 as placed | 84,316 cells and 12 macros at placement; 92,888 after the tree and hold repair | run records |
+| Vt | no SLVT, RVT at least 30% | no SLVT instance or GDS cell; RVT 80.7% routed | `make vt-all` |
+| outline | frozen at 192.564 x 160.92 um, goal 30,900 to 31,000 um2 | 30,987 um2; 55.6% utilization at the floorplan against the 56% start, 60% routed | sign-off `goals`, `make check-floorplan` |
+| static IR drop | 3% on VDD and VSS, 1.5 mW a macro | 1.65% on VDD, 1.50% on VSS | sign-off `ir` |
+| layers | signals M1 to M7, one in three M7 tracks reserved | met; 1,003 of 3,009 M7 tracks blocked | `make check-routed`, sign-off `routing` |
+| instances | about 85,000 as placed | 84,844 cells and 12 macros at placement; 88,180 routed (run records, Growth after placement) | `make growth-report` |
 | DRC, LVS, antennas | no error beyond a stock block's | 0 router violations, no DRC rule beyond the stock ones, LVS clean | sign-off `drc`, `lvs`, `routing` |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 with the bench of bc11625 (28 of 30 in the whole run) | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% of lines, 99.7% of branches; 29 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
 | equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
-| scan | 16 chains, axi_clk flops apart | 15 core chains of 1,241 or 1,242 flops, one axi_clk chain of 111, all shift | `make scan-sim` |
-| power | not a target | 100.0 mW on the workload at 0.952 ns, 65 mW of it in the macros (estimate) | sign-off `power` |
+| scan | 16 chains, axi_clk flops apart | 15 core chains of 1,239 or 1,240 flops, one axi_clk chain of 111, all shift | `make scan-chains scan-sim` |
+| CI time | aim of 30 minutes | 15 min 13 s (run records, CI time) | `.ci/run` |
+| power | not a target | 101.6 mW on the workload at 0.952 ns, 65 mW of it in the macros (estimate) | sign-off `power` |
 
 ## Status
 
-The block is signed off: the whole sign-off run on the layout of commit
-0a7ab6d ended in `SIGNOFF PASS grimsby_ifu: 28 passed`, and the project's own
-checks (`make checks`) pass on the same layout. `signoff/pending` lists
-nothing.
+The run with `--record` at commit 5c54d23 ended in `SIGNOFF PASS
+grimsby_ifu: 29 passed`, and `make checks` passes on the same layout.
+`signoff/pending` lists nothing. Release 1.0 is signed off only by its own
+clean-checkout run (see Release 1.0).
 
-RTL freeze is declared at commit 1aeba18, the last RTL change. Its outline,
-from the 56% starting utilization: die 192.56 x 160.92 um (30,987 um2), core
-190.40 x 158.76 um.
+RTL freeze is declared again at commit ec7a9db. The two RTL changes after
+the first freeze (a095e1f, which counts a queue pop in its own cycle, and
+ec7a9db, which tests the fill and redirect windows without a subtractor)
+were made for the failing sustained figure of 5,999 on the mixed workload
+(run records, Sustained rate on mixed traffic). The outline is frozen at die
+192.564 x 160.92 um (30,987 um2), core 190.404 x 158.76 um, and the
+floorplan takes it as given.
 
 Open, and written down where they belong:
 
-* The sustained figure of 6,000 comes from a workload whose two ports name
-  disjoint queues. With mixed bundles the all-or-none accept blocks at the
-  head of each port and the rate is 5,999 (review table R24, Verification).
-* 92,888 cells after the clock tree and hold repair, above the plan's 85,000;
-  `QUEUE_DEPTH` was set at placement, where the count is 84,328 with the
-  macros.
+* The all-or-none accept holds a refused bundle at its port, so a mix whose
+  waves name other queue sets from wave to wave loses a few slots in 10,000
+  cycles (5,999.2 per 1,000 on the shuffled mix). The specification claims
+  six slots a clock for the mixed workload only (review table R24, R27).
 * The macros' timing and power views are typical-only, so every path through
   them and the power and IR figures are estimates.
-* The ECO stage (`make eco`) is written and was shown to repair a damaged
-  copy of the layout, but stays outside the default chain since the routed
-  layout needs no repair.
 * The fill-error reset mutant survives; no port can observe it
   (Verification, Mutants).
+* The first cycle in which a newly written queue threshold governs is not
+  visible at the ports and is not tested (review table R30).
+* The worst setup paths (+34.5 ps) are the units' ready inputs into the
+  queue counts and the literal store's allocation; the worst hold paths
+  (+9.0 ps) are the AXI write data (run records, Worst paths).
+
+## Release 1.0
+
+The release sign-off, `make signoff` in a fresh clone of the release commit
+with an empty `build/`, is recorded in run records, Release sign-off.
+
+The hand-off views are built by `make views` from the routed database under
+`build/grimsby_ifu/views/`: the ODB, DEF and merged GDS, the netlist with and
+without the physical cells, SPEF at the slow and fast extraction corners, the
+func and shift SDC as the timer holds them, the LEF abstract, the Liberty
+abstracts at SS and FF in func, the pin order and the Vt mix of every stage.
+The LEF, both Liberty abstracts and the pin order are committed under
+`views/` (`make update-views`), and the sign-off's `rebuilt` check compares
+them with those just built. doc/integration.rst is the integrator's
+reference. The ECO stage (`make eco`) is a scripted stage on the routed
+database, shown on a damaged copy of this layout (run records, ECO stage on
+a damaged copy).
 
 ## Layout of the repository
 
@@ -75,28 +96,32 @@ Open, and written down where they belong:
 | `models/` | the project's behavioural models of the two SRAM macros |
 | `tb/` | the self-checking testbench, its reference model and the reset X check |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes |
-| `flow/` | the layout flow library (`flow/lib`), the block's setup, floorplan and clock files, scan swap and stitch |
+| `flow/` | the layout flow library (`flow/lib`), the block's setup, floorplan and clock files, scan swap, stitch and reorder, the make files of the views, the growth report and the crossing report |
 | `model/` | Murphi models of the fetch protocol and pipeline (`make model`, outside CI) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification (`plan.rst`), ports and registers, review table, verification, model checking |
+| `doc/` | specification (`plan.rst`), ports and registers, review table, verification, model checking, integration notes (`integration.rst`) |
 | `runs/` | run table, records of the runs that decided something, layout pictures, `signoff.csv` |
+| `views/` | the committed hand-off views: LEF abstract, Liberty abstracts at SS and FF, pin order (written by `make views update-views`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
 ## Building and testing
 
 `make` builds every stage from synthesis to GDS and the layout picture under
 `build/grimsby_ifu/` (about five minutes on eight threads). Each stage writes
-an ODB and a DEF. `make checks` runs the project's own checks on the result,
-and `make signoff` rebuilds, runs the whole sign-off and then the checks.
-`make model` runs the Murphi models.
+an ODB and a DEF. `make views` writes the hand-off views under
+`build/grimsby_ifu/views/`, and `make update-views` copies the committed ones
+to `views/`. `make checks` runs the project's own checks on the result, and
+`make signoff` rebuilds, writes the views, runs the whole sign-off and then
+the checks. `make model` runs the Murphi models.
 
 The test command is `bash .ci/run`. It runs the function sign-off (lock,
-design, bench, mutants and coverage), the flow at full size through detailed routing
-and the GDS, the flow gate on slack and router violations, the early
+design, bench, mutants and coverage), the flow at full size through detailed
+routing and the GDS, the flow gate on slack and router violations, the early
 sign-off of the placed layout, the floorplan check, equivalence of the final
 netlist with the RTL, the scan shift simulation, the reset X check, the
-routed-layer check and the Vt mix of every stage. It ends with a line
+routed-layer check and the Vt mix of every stage, with independent steps
+side by side on fixed CPU sets. It ends with a table of the steps and a line
 `N passed, M failed`.
 
 Required tools: the `signoff` command, which is the project's sign-off (only
