@@ -9,14 +9,15 @@ SS corner. The routed block holds 88,180 standard cells and 12 SRAM macros.
 Its ports and their protocols are specified in Ports and Registers, and its
 function in Grimsby-IFU Specification.
 
-The block is signed off. The whole sign-off of release 1.0 ended in
-``SIGNOFF PASS`` (Run records, Release sign-off). Every figure below comes
+The block is signed off. ``make signoff`` in a fresh clone of release 1.0
+(commit d1a1662) ended in ``SIGNOFF PASS`` with 30 checks passed (Run
+records, Release sign-off). Every figure below comes
 from the whole sign-off runs on the layout that the flow builds from commit
 c8b51b6 and every later commit up to the release, which is the same layout
 byte for byte, unless its table or sentence names one of the project's own
 reports, and those reports were run on the same layout. Power and IR drop
-come from the run with ``--record`` at commit 5c54d23, whose bench is the
-release's. ``make views`` writes the hand-off views from the routed database,
+come from the run with ``--record`` at commit 5c54d23, and the release run
+gave the same figures. ``make views`` writes the hand-off views from the routed database,
 among them the LEF and Liberty abstracts and the pin order.
 
 

@@ -74,4 +74,45 @@ are estimates.
 Release run
 ===========
 
-The release run is recorded here once it has been made.
+Release 1.0 is commit d1a1662. ``make signoff`` in a fresh clone of it, with
+``build/`` an empty folder, built the layout, wrote the hand-off views, ran
+the whole sign-off and then ``make checks``. It took 65 minutes, 52 of them
+in the sign-off, and ended with exit status 0. The sign-off's lines::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      4 of 4 items passed, 2 s
+  PASS  bench        16 of 16 items passed, 268 s
+  PASS  coverage     3 of 3 items passed, 339 s
+  PASS  mutants      2 of 2 items passed, 1070 s
+  PASS  slack        36 of 36 items passed, 978 s
+  PASS  drc          3 of 3 items passed, 982 s
+  PASS  lvs          7 of 7 items passed, 568 s
+  PASS  ir           2 of 2 items passed, 1483 s
+  PASS  sdc          21 of 21 items passed, 3116 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  figures: bench_split_slots_per_kcycle=6000 bench_slots_per_kcycle=6000
+  bench_shuffled_slots_per_kcycle=5999.2 bench_burst_slots_per_kcycle=8000
+  bench_latency_cycles=6 synth_cells=75287 die_area_um2=30987
+  core_area_um2=30229 cell_area_um2=14007 wire_length_um=7.1236e+05
+  power_mw=101.58 period_ns=0.952 setup_slack_ns=0.034464
+  hold_slack_ns=0.009021 timed_endpoints=78528 exceptions=4
+  excepted_endpoints=8 max_delays_ns=10.952
+  SIGNOFF PASS grimsby_ifu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every other check (design, size, structure, placement, grid, crossings,
+equiv, rtl, macros, parasitics, electrical, gatesim, corners, routing,
+power, exceptions, constrained, clocks) passed as well. ``rebuilt`` found
+the committed LEF, Liberty abstracts and pin order equal to those just
+built, ``record`` found every figure within 2% of runs/signoff.csv, and the
+goals include the frozen outline. The figures equal those of the recording
+run, and the clone's final DEF and views were equal byte for byte to those
+of the working build. ``make checks`` then passed every item: equivalence
+of the final netlist with the RTL, the scan chains against the stitch
+report and a shift through all sixteen, the reset X check on the RTL and
+the netlist, the clock report at both corners, the Vt mix of every stage
+and no SLVT cell in the GDS, the routed-layer and M7 reservation check, and
+the views against the RTL's ports. ``antenna`` has no rules in the kit,
+``levels`` no hardened block and ``faults`` no entry, and the configuration
+freezes nothing.

@@ -5,6 +5,8 @@ Worst paths
 The paths below come from the sign-off's own timing reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in the sign-off's build
 folder) of the whole sign-off run on the layout built from commit c8b51b6.
+The release sign-off of commit d1a1662 wrote the same three reports byte for
+byte.
 Setup is timed at SS with the 5% derates and 30 ps of uncertainty, hold at
 FF with 8 ps. Each report holds the five worst paths of each path group, so
 the five worst of a mode and corner are among them. Slack is in ps.

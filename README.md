@@ -12,10 +12,9 @@ at 1.05 GHz (0.952 ns) at the SS corner. `QUEUE_DEPTH` is 17.
 
 ## Targets and results
 
-Figures are from the whole sign-off run with `--record` in a fresh clone of
-commit 5c54d23 with an empty `build/` (run records, Release sign-off), unless
-the row names another source. Its layout is the one that every later commit
-builds. Slack is from sign-off's own timer.
+Figures are from the release sign-off: `make signoff` in a fresh clone of
+commit d1a1662 with an empty `build/` (run records, Release sign-off),
+unless the row names another source. Slack is from sign-off's own timer.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -42,10 +41,11 @@ builds. Slack is from sign-off's own timer.
 
 ## Status
 
-The run with `--record` at commit 5c54d23 ended in `SIGNOFF PASS
-grimsby_ifu: 29 passed`, and `make checks` passes on the same layout.
-`signoff/pending` lists nothing. Release 1.0 is signed off only by its own
-clean-checkout run (see Release 1.0).
+Release 1.0 (commit d1a1662) is signed off. `make signoff` in a fresh clone
+of it with an empty `build/` ended in `SIGNOFF PASS grimsby_ifu: 30 passed`,
+with `lock`, `rebuilt`, `goals` and `record` among them, and `make checks`
+passed on the same build. `signoff/pending` lists nothing. Later commits
+change only records and documents.
 
 RTL freeze is declared again at commit ec7a9db. The two RTL changes after
 the first freeze (a095e1f, which counts a queue pop in its own cycle, and
@@ -73,20 +73,29 @@ Open, and written down where they belong:
 
 ## Release 1.0
 
-The release sign-off, `make signoff` in a fresh clone of the release commit
-with an empty `build/`, is recorded in run records, Release sign-off.
+Release 1.0 is commit d1a1662. It holds the RTL frozen at ec7a9db with
+`QUEUE_DEPTH` 17, the flow, constraints and sign-off configuration from
+which `make` builds the signed-off layout, and the committed views. The
+release sign-off is `make signoff` in a fresh clone of that commit with an
+empty `build/`: `SIGNOFF PASS grimsby_ifu: 30 passed` in 65 minutes, with
+`make checks` passing (run records, Release sign-off). What is signed off is
+the block `grimsby_ifu` as that command builds it, in the `func` and
+`shift` modes, against the specification's limits.
 
-The hand-off views are built by `make views` from the routed database under
-`build/grimsby_ifu/views/`: the ODB, DEF and merged GDS, the netlist with and
-without the physical cells, SPEF at the slow and fast extraction corners, the
-func and shift SDC as the timer holds them, the LEF abstract, the Liberty
-abstracts at SS and FF in func, the pin order and the Vt mix of every stage.
-The LEF, both Liberty abstracts and the pin order are committed under
-`views/` (`make update-views`), and the sign-off's `rebuilt` check compares
-them with those just built. doc/integration.rst is the integrator's
-reference. The ECO stage (`make eco`) is a scripted stage on the routed
-database, shown on a damaged copy of this layout (run records, ECO stage on
-a damaged copy).
+`make views` builds the hand-off views from the routed database under
+`build/grimsby_ifu/views/`: the ODB, DEF and merged GDS, the netlist with
+and without the physical cells, SPEF at the slow and fast extraction
+corners, the func and shift SDC as the timer holds them, the LEF abstract,
+the Liberty abstracts at SS and FF in func, the pin order and the Vt mix of
+every stage. The LEF, both Liberty abstracts and the pin order are
+committed under `views/` (`make update-views`), and the sign-off's
+`rebuilt` check found them equal to those just built. `make check-views`
+reads each committed view and finds every RTL port with its direction in
+it. doc/integration.rst is the integrator's reference. The ECO stage
+(`make eco`) is a scripted stage on the routed database, shown on a
+damaged copy of this layout (run records, ECO stage on a damaged copy).
+
+Open at release: the items listed under Status.
 
 ## Layout of the repository
 
