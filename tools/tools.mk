@@ -1,5 +1,6 @@
 SYNTH = TMPDIR=/tmp gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_PATCH_SCRIPT = tools/synth_patch.tcl
 PNR = laypnr -no_splash -exit -threads $(NUM_THREADS)
 PNR_SCRIPT = $(PNR)
 
