@@ -221,7 +221,7 @@ the core domain. Bits not listed read 0.
      - RO
      - constant
      - [7:0] ``QUEUE_DEPTH``, [15:8] 32 (waves), [23:16] 6 (queues),
-       so 0x00062011 at ``QUEUE_DEPTH`` 17
+       [31:24] revision, so 0x01062011 at ``QUEUE_DEPTH`` 17 and revision 1
    * - 0x010
      - WEIGHT0
      - RW
@@ -267,7 +267,7 @@ the core domain. Bits not listed read 0.
      - SNAPSHOT
      - WO
      - none
-     - any write copies the seven counters, a read returns 0
+     - any write copies the nine counters, a read returns 0
    * - 0x060 + 4q
      - SNAP_SLOTS0 to SNAP_SLOTS5
      - RO
@@ -278,6 +278,18 @@ the core domain. Bits not listed read 0.
      - RO
      - 0
      - [31:0] ``core_clk`` cycles since core reset, at the last snapshot
+   * - 0x080
+     - SNAP_REFUSED0
+     - RO
+     - 0
+     - [31:0] cycles in which port 0's bundle was refused, at the last
+       snapshot
+   * - 0x084
+     - SNAP_REFUSED1
+     - RO
+     - 0
+     - [31:0] cycles in which port 1's bundle was refused, at the last
+       snapshot
 
 A weight of 0 behaves as 1. A write to THRESHq takes ``wdata[4:0]`` only when
 ``wstrb[0]`` is set, and then stores ``max(2, min(wdata[4:0],
@@ -295,11 +307,46 @@ The six slot counters are free-running 32-bit counters that count the slots
 accepted into their queue (0 to 2 a cycle, fault slots included) and wrap.
 They lag the accept, so the count of slots accepted in cycle ``a`` is added at
 the end of ``a+1``. The cycle counter is 0 in the first cycle after core
-reset and counts every ``core_clk`` cycle. Any write to SNAPSHOT, whatever its
-data and strobes, copies all seven counters at the ``core_clk`` edge ``E`` at
-which the core side performs it. SNAP_SLOTS then holds the slots accepted in
-cycles up to ``E-2``, and SNAP_CYCLES the cycle count in the cycle that ends
-at ``E``.
+reset and counts every ``core_clk`` cycle.
+
+The two refusal counters are free-running 32-bit counters, one a port, that
+wrap. Port P's counter counts the cycles in which port P's R4 holds a valid
+bundle that S4 does not accept (``stall_p`` in Grimsby-IFU Specification,
+section Hold rules). A cycle counts once however many slots the bundle has and
+whatever refused it: a queue without room for the bundle's demand, or room
+taken by the other port's bundle when that port has priority. Cycles held for
+literal allocation in S3 are not refusals.
+Port P's R4 clock-gate enable, ``!stall_p`` or core reset, is registered at
+the end of the cycle, and a refusal in cycle ``c`` is added at the end of
+``c+1``, the same lag as the slot counters. Both counters add in the same
+cycle when both ports are refused.
+
+Any write to SNAPSHOT, whatever its data and strobes, copies all nine
+counters at the ``core_clk`` edge ``E`` at which the core side performs it.
+SNAP_SLOTS then holds the slots accepted in cycles up to ``E-2``,
+SNAP_REFUSED the refusals in cycles up to ``E-2``, and SNAP_CYCLES the cycle
+count in the cycle that ends at ``E``. With the edges of a core reset
+numbered as in section Resets, all nine counters and their copies are 0 after
+every edge from ``k+2`` to ``j+1``. A refusal in cycle ``k+1``, whose count
+would be added at edge ``k+2``, is lost. The registered enable holds the
+reset's 1 through edge ``j+1``, and refusals from cycle ``j+2`` on are
+counted, although R4 holds no bundle that early.
+
+The difference of two snapshots, modulo 2\ :sup:`32`, gives the refusals of a
+port between them when they are less than 2\ :sup:`32` cycles (4.09 s at
+1.05 GHz) apart. SNAP_CYCLES wraps too, so nothing shows a longer interval. The
+two counters together do not count cycles with a refusal, since both count in
+a cycle in which both ports are refused, and they give neither the number of
+refused bundles nor the cause of a refusal. When an AXI reset alone meets a
+SNAPSHOT write in progress, the copies that a later read returns may be those
+of the write or the earlier ones, and SNAP_CYCLES shows which.
+
+Release 1.0 is revision 0 and release 1.1 revision 1. Revision 1 added the
+refusal counters, SNAP_REFUSED0 and SNAP_REFUSED1, and the revision field of
+INFO. In revision 0 INFO[31:24] reads 0, SNAPSHOT copies seven counters, and
+0x080 and 0x084 answer SLVERR. Software that ran on revision 0 sees INFO read
+0x01062011 and reads of 0x080 and 0x084 answer OKAY, so it must read INFO
+field by field. The first unmapped word above SNAP_REFUSED1 is 0x088.
 
 
 Resets
@@ -380,6 +427,8 @@ read of a literal with ``release`` set      lane can be allocated in the
                                             next cycle
 accept of a slot in cycle ``a``             in the slot counter at the end
                                             of ``a+1``
+refusal of port P's bundle in cycle ``c``   in port P's refusal counter at
+                                            the end of ``c+1``
 pop of a queue head at edge ``p``           free flags and STATUS updated
                                             at edge ``p+1``
 ==========================================  ==============================
@@ -446,7 +495,9 @@ Where requests meet
        cycle in S2.
    * - a SNAPSHOT write and counter increments in one cycle
      - The snapshot takes the counts before that cycle's increments, so it
-       holds the slots accepted up to two cycles earlier.
+       holds the slots accepted and the refusals up to two cycles earlier.
+   * - refusals of both ports in one cycle
+     - Each port's refusal counter adds 1.
    * - an AXI read and write taken at the same edge
      - The write is performed first, then the read.
    * - a THRESH write and a queue above the new threshold

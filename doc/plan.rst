@@ -69,6 +69,10 @@ Units
      - 1
      - AXI4-Lite slave on ``axi_clk``, weights, thresholds, status, fault,
        dropped fills, slot counters and snapshot
+   * - ``ifu_refusal_count``
+     - 1
+     - from revision 1, inside ``ifu_csr``: registered R4 clock-gate
+       enables, two refusal counters and their snapshot copies
    * - ``ifu_clock_gate``
      - many
      - ``ICGx1_ASAP7_75t_R`` with test enable
@@ -647,9 +651,12 @@ Registers. They are used as follows.
   bundle (see S2 checks and write-back) and cleared by writing 1.
 * DROPPED counts fills dropped by the fill check since core reset.
 * Six free-running 32-bit counters count the slots accepted into each queue,
-  and a seventh counts ``core_clk`` cycles. A write to SNAPSHOT copies all
-  seven in one core cycle, so software and the testbench read rates from two
-  snapshots.
+  and a seventh counts ``core_clk`` cycles. From revision 1, two more count
+  the cycles in which each port's bundle is refused in S4. A write to
+  SNAPSHOT copies all of them in one core cycle, so software and the
+  testbench read rates from two snapshots.
+* INFO gives the queue depth, the numbers of waves and queues, and the
+  revision (1 from release 1.1).
 
 The AXI side on ``axi_clk`` passes one access at a time to the core side as a
 level handshake over the synchronous boundary. The registers themselves are in
