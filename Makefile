@@ -5,6 +5,7 @@ CONFIG = signoff/$(DESIGN).toml
 include flow/flow.mk
 include model/model.mk
 include flow/eco_damage.mk
+include flow/eco.mk
 
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
@@ -44,9 +45,14 @@ early: $(BUILD_DIR)/4_place.def
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-signoff: all views
-	signoff run $(CONFIG)
-	$(MAKE) -k checks
+# Both releases are judged even when the first fails, and the target fails if either does.
+signoff: all views eco-views
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	signoff run $(ECO_CONFIG) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
@@ -63,6 +69,8 @@ CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK = scripts/run_check.sh
 FINAL = $(BUILD_DIR)/6_final
 SCAN_REPORT = $(BUILD_DIR)/4_place_scan_chains.rpt
+CHECK_FLOORPLAN_DEF = $(BUILD_DIR)/2_floorplan.def
+XCHECK_BENCH = tb/reset_xcheck.sv
 VT_STAGES = 4_place 5_cts 6_route 6_final
 
 NLDM = $(PLATFORM_DIR)/lib/NLDM
@@ -129,11 +137,11 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@$(CHECK) xcheck-rtl $(CHECKS_DIR)/xcheck_rtl.log --expect "$(XCHECK_PASS)" -- \
-	  $(call simulate,reset_xcheck,$(STDCELL_MODELS) $(wildcard models/*.v) $(RTL_FILES) tb/reset_xcheck.sv)
+	  $(call simulate,reset_xcheck,$(STDCELL_MODELS) $(wildcard models/*.v) $(RTL_FILES) $(XCHECK_BENCH))
 
 xcheck-netlist: $(LVT_CELL_MODELS)
 	@$(CHECK) xcheck-netlist $(CHECKS_DIR)/xcheck_netlist.log --need $(FINAL).v --expect "$(XCHECK_PASS)" -- \
-	  $(call simulate_netlist,reset_xcheck,$(FINAL).v $(NETLIST_MODELS) tb/reset_xcheck.sv)
+	  $(call simulate_netlist,reset_xcheck,$(FINAL).v $(NETLIST_MODELS) $(XCHECK_BENCH))
 
 # s_axi_bvalid without its reset must be seen unknown
 xcheck-bad:
@@ -170,6 +178,6 @@ gds-vt:
 
 # floorplan, reserved M7 tracks and routing layers on the routed design
 check-routed:
-	@$(CHECK) check-routed $(CHECKS_DIR)/check_routed.log --need $(FINAL).def --need $(BUILD_DIR)/2_floorplan.def -- \
-	  env CHECK_DESIGN=$(FINAL).def CHECK_FLOORPLAN=$(BUILD_DIR)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+	@$(CHECK) check-routed $(CHECKS_DIR)/check_routed.log --need $(FINAL).def --need $(CHECK_FLOORPLAN_DEF) -- \
+	  env CHECK_DESIGN=$(FINAL).def CHECK_FLOORPLAN=$(CHECK_FLOORPLAN_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 	@grep "^PASS\|^FAIL" $(CHECKS_DIR)/check_routed.log

@@ -70,14 +70,17 @@ VIEWS_CHECK_DIR = $(BUILD_DIR)/checks/views
 RTL_PORTS = $(VIEWS_CHECK_DIR)/rtl_ports.json
 VIEWS_CHECK_PASS = views: every RTL port stands in every view with its direction
 
-$(RTL_PORTS): rtl/$(DESIGN).v
+RTL_TOP = rtl/$(DESIGN).v
+COMMITTED_VIEWS_DIR = views
+
+$(RTL_PORTS): $(RTL_TOP)
 	mkdir -p $(dir $@)
 	yosys -q -p 'read_verilog -sv $<; write_json $@'
 
 check-views: $(RTL_PORTS)
-	@$(CHECK) check-views $(VIEWS_CHECK_DIR)/check_views.log $(foreach view,$(COMMITTED_VIEWS),--need views/$(view)) \
-	  --expect "$(VIEWS_CHECK_PASS)" -- \
-	  env VIEWS_PORTS=$(RTL_PORTS) VIEWS_CHECKED=views $(CHECK_OPENROAD) scripts/check_views.tcl
+	@$(CHECK) check-views $(VIEWS_CHECK_DIR)/check_views.log \
+	  $(foreach view,$(COMMITTED_VIEWS),--need $(COMMITTED_VIEWS_DIR)/$(view)) --expect "$(VIEWS_CHECK_PASS)" -- \
+	  env VIEWS_PORTS=$(RTL_PORTS) VIEWS_CHECKED=$(COMMITTED_VIEWS_DIR) $(CHECK_OPENROAD) scripts/check_views.tcl
 
 # the same views with ic_req_ready taken out of each must fail four times
 check-views-bad: $(RTL_PORTS)
