@@ -181,8 +181,23 @@ foreach inst $new_insts {
 }
 
 # register outputs into the patch
-# each gets a buffer beside its register, so that the start net gains one short stub and not
-# the patch's wires
+# Each gets a buffer beside its register, so that the start net gains one short stub and not
+# the patch's wires. The reset is taken at its synchronizer in the same way: the patch's read
+# select needs it early, and a tap on a leaf of the reset tree arrived 120 ps too late.
+proc buffer_beside_driver {net loads cell name} {
+  global dbu
+  set pins {}
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $net} {
+      $iterm connect $net
+    }
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  lassign [pin_location [driver_iterm $net]] x y
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name $name -net_name $name
+}
+
 set new_names [dict create]
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
@@ -190,28 +205,25 @@ foreach inst $new_insts {
 set tap_index 0
 dict for {port net} $inputs {
   if {![string match *_n* $port]} continue
-  set pins {}
+  set loads {}
   foreach iterm [$net getITerms] {
     if {[dict exists $new_names [[$iterm getInst] getName]]} {
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend loads $iterm
     }
   }
-  if {[llength $pins] == 0} continue
-  lassign [pin_location [driver_iterm $net]] x y
-  insert_buffer -buffer_cell $register_tap_buffer -load_pins $pins \
-    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name ${patch_prefix}_tap_$tap_index \
-    -net_name ${patch_prefix}_tap_$tap_index
+  if {[llength $loads] == 0} continue
+  buffer_beside_driver $net $loads $register_tap_buffer ${patch_prefix}_tap_$tap_index
   incr tap_index
 }
 puts "eco: $tap_index register outputs buffered into the patch"
-
-# reset
-tap_tree $reset_root $reset_loads $tap_buffer ${patch_prefix}_reset
+buffer_beside_driver $reset_root $reset_loads $tap_buffer ${patch_prefix}_reset
 
 # clock leaves
 # The new registers get leaf buffers of their own, driven from the level above the nearest
 # register leaf as the memories are, so no start register's leaf gains a load. Registers are
-# grouped by place, about twenty a leaf.
+# grouped by place, about twenty a leaf. Each new buffer stands beside the leaf buffer that it
+# joins, where the level above is already wired: placed among its registers instead, its
+# input wire delayed the other leaves of that level by up to 11 ps.
 proc register_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -294,8 +306,9 @@ foreach group_members $members {
     $iterm connect $parent
     lappend pins [get_pins [[$iterm getInst] getName]/CLK]
   }
+  lassign [pin_location [driver_iterm $leaf]] leaf_x leaf_y
   insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins $pins \
-    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -location [list [expr {$leaf_x / $dbu}] [expr {$leaf_y / $dbu}]] \
     -buffer_name ${patch_prefix}_clkbuf_$leaf_index -net_name ${patch_prefix}_clknet_$leaf_index
   puts [format "eco: leaf %d, %d registers below %s, beside %s" $leaf_index [llength $group_members] \
     [$parent getName] [$leaf getName]]

@@ -101,34 +101,39 @@ proc driver_iterm {net} {
   return NULL
 }
 
-# Start nets of a buffer tree under a root net, each with its driver's place. Only buffers
-# are followed, so every net found carries the root's value.
+# Start nets of a buffer tree under a root net that carry the root's value, each with its
+# driver's place. Buffers and inverters are followed, and nets behind an odd number of
+# inverters are passed over.
 proc buffer_tree_nets {root} {
   global start_connections
   set found {}
-  set pending [list $root]
+  set pending [list [list $root 0]]
   set seen [dict create]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending item]
+    lassign $item net inverted
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     set driver [driver_iterm $net]
-    set start_net [dict exists $start_connections [$net getName]]
-    if {$start_net && $driver ne "NULL"} {
-      lappend found [list $net {*}[pin_location $driver]]
-    } elseif {$start_net} {
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend found [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {!$inverted && [dict exists $start_connections [$net getName]]} {
+      if {$driver ne "NULL"} {
+        lappend found [list $net {*}[pin_location $driver]]
+      } else {
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend found [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
       }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)} $master]} continue
+      set flip [expr {$inverted ^ [string match INV* $master]}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] $flip]
         }
       }
     }
