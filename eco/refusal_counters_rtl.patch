@@ -34,16 +34,19 @@ diff -ruN a/rtl/ifu_csr.v b/rtl/ifu_csr.v
  
    // the clocks are synchronous and edge-aligned, so the handshake and its
    // payload cross without synchronizers and are timed in one core cycle
-@@ -195,7 +198,7 @@
+@@ -194,8 +197,10 @@
+   reg  [191:0] snap_slots;
    reg  [31:0]  cycle_count;
    reg  [31:0]  snap_cycles;
++  wire [31:0]  snap_refused0;
++  wire [31:0]  snap_refused1;
  
 -  wire [31:0] info = {8'd0, 8'd6, 8'd32, DEPTH_FIELD};
 +  wire [31:0] info = {REVISION, 8'd6, 8'd32, DEPTH_FIELD};
    wire [31:0] status = {25'd0, |fault_reg, at_thresh};
  
    reg  [31:0] read_value;
-@@ -227,6 +230,8 @@
+@@ -227,6 +232,8 @@
        10'h01c: read_value = snap_slots[159:128];
        10'h01d: read_value = snap_slots[191:160];
        10'h01e: read_value = snap_cycles;
@@ -52,7 +55,7 @@ diff -ruN a/rtl/ifu_csr.v b/rtl/ifu_csr.v
        default: mapped = 1'b0;
      endcase
    end
-@@ -346,6 +351,16 @@
+@@ -346,6 +353,16 @@
        snap_cycles <= cycle_count;
    end
  

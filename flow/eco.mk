@@ -45,13 +45,14 @@ $(ECO_PATCH_DIR)/netlist.v: $(ECO_APPLIED) $(FLOW_DIR)/eco_refusal.v $(FLOW_DIR)
 
 # the ECO stage writes the patched layout as the routed database of its own build, and what
 # the finish stage made from an earlier one is removed
-$(ECO_BUILD)/6_route.odb: $(BUILD_DIR)/6_final.odb $(ECO_PATCH_DIR)/netlist.v $(ECO_START_SUM) flow/lib/eco_function.tcl \
-  $(FLOW_DIR)/eco_function.tcl $(LATE_LIB) $(SDC_FILES)
+$(ECO_BUILD)/6_route.odb: $(BUILD_DIR)/6_final.odb $(ECO_PATCH_DIR)/netlist.v $(ECO_BUILD)/1_synth.v $(ECO_START_SUM) \
+  flow/lib/eco_function.tcl $(FLOW_DIR)/eco_function.tcl $(LATE_LIB) $(SDC_FILES)
 	sha256sum --quiet -c $(ECO_START_SUM)
 	rm -rf $(ECO_BUILD)/6_route.* $(ECO_BUILD)/6_final* $(ECO_BUILD)/views $(ECO_BUILD)/$(DESIGN).png
 	mkdir -p $(ECO_BUILD)/reports
 	CORNERS="$(FLOW_CORNERS)" BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=$(BUILD_DIR) \
-	  ECO_PATCH_NETLIST=$(ECO_PATCH_DIR)/netlist.v $(PNR) -log $(ECO_BUILD)/7_eco.log flow/lib/eco_function.tcl
+	  ECO_PATCH_NETLIST=$(ECO_PATCH_DIR)/netlist.v ECO_NAMES_NETLIST=$(ECO_BUILD)/1_synth.v \
+	  $(PNR) -log $(ECO_BUILD)/7_eco.log flow/lib/eco_function.tcl
 
 # finish, GDS, picture and views of the patched layout, by the 1.0 flow's own rules
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views RTL_FILES="$(ECO_RTL_FILES)" \

@@ -94,8 +94,6 @@ load_ff = 4
 [frozen]
 start = "build/grimsby_ifu/6_final.def"
 keep = ["ports", "outline", "pins", "pin_order", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO stage takes the fill out and puts it back around the new cells, so fill cells where new cells stand are gone"
 
 # Targets of the ECO, set before its first sign-off run.
 # The patch is 537 cells (130 registers), with about 30 leaf, tap and isolation buffers and

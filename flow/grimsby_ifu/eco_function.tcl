@@ -61,6 +61,20 @@ foreach port {0 1} {
   dict set gate_locations r4_load$port [inst_center [start_register "u_decode$port.u_r4_gate.u_icg"]]
 }
 
+# register names of the revised RTL's synthesis
+# The patch's registers take them, since the equivalence check pairs registers by name. The
+# suffix after $ tells the kind of flop that synthesis inferred, and differs where the patch
+# sees a cut point as a plain input: the lag registers are plain flops in the patch and flops
+# with a synchronous set in the whole design, where their input holds the reset.
+set synthesis_names [dict create]
+set file [open $::env(ECO_NAMES_NETLIST)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*\S+\s+\\(u_csr\.u_refusal\.[^ $]+)(\$\S*)\s} $line -> base suffix]} {
+    dict set synthesis_names $base $base$suffix
+  }
+}
+close $file
+
 # cells and nets of the patch
 # registers take the names that synthesis of the revised RTL gives them inside ifu_csr and
 # become scan flops, the other cells and nets take the patch's prefix
@@ -74,7 +88,11 @@ foreach cell $patch_cells {
   lassign $cell master name pins
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L)$} $master -> drive vt]} {
     set master SDFHx${drive}_ASAP7_75t_$vt
-    set inst_name [string map {[ \\[ ] \\]} u_csr.$name]
+    set base u_csr.[lindex [split $name $] 0]
+    if {![dict exists $synthesis_names $base]} {
+      error "eco: register $base is not in the synthesis of the revised RTL"
+    }
+    set inst_name [string map {[ \\[ ] \\]} [dict get $synthesis_names $base]]
   } else {
     set inst_name $patch_prefix$name
   }
