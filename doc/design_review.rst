@@ -13,6 +13,11 @@ the specification and the RTL. R25 to R30 come from a review of the changed
 Unit queues section, in which a pop counts in its own cycle, by a reviewer
 who had only the requirements and the specification. R31 came up while the
 bench's model of the weighted selection was written from the specification.
+R32 to R38 come from a review of the changed Registers section of revision 1
+(the refusal counters), by a reviewer who had only the requirements, that
+section and the specification's Hold rules and Control registers. R39 came
+up while the bench's model of the refusals was written from the
+specification.
 
 Bench runs are named as in Verification, section Runs. Sign-off checks are
 named by the group that reports them. The model runs are those of Model
@@ -347,3 +352,82 @@ its counterexample.
      - ``arbitration``: the pick order check (Verification, Pick order
        check), which accepts both outcomes of such a cycle and so does not
        test this rule
+   * - R32
+     - Revision 1 review: software written for revision 0 that compares all
+       of INFO with 0x00062011 was correct under "bits not listed read 0"
+       and fails on revision 1, which reads 0x01062011. No compatibility
+       rule was given.
+     - medium
+     - Ports and Registers states that release 1.0 is revision 0 and what
+       revision 0 software sees (INFO[31:24] reads 1, 0x080 and 0x084 answer
+       OKAY), and that INFO is read field by field.
+     - ``regs``: INFO against the model's value with revision 1, reads of
+       0x080 and 0x084 with OKAY and of 0x088 with SLVERR
+   * - R33
+     - Same review: an AXI reset alone, with a SNAPSHOT write taken just
+       before it. The text did not say whether the first read of
+       SNAP_REFUSED afterwards returns the old copies or new ones.
+     - low
+     - Ports and Registers states that either may occur and that
+       SNAP_CYCLES shows which. No design change.
+     - ``axi_reset``: an AXI reset in mid-count leaves both counts as
+       they were (exact). A SNAPSHOT write in progress at the AXI reset is
+       not tested
+   * - R34
+     - Same review: around a core reset, the text lost a refusal in "the
+       cycle before the first such edge", which by its own numbering is
+       cycle ``k+2``, not ``k+1``, and gave the first counted refusal one
+       cycle late. Nothing at the ports shows it.
+     - low
+     - Ports and Registers gives the cycles by number: a refusal in cycle
+       ``k+1`` is lost and refusals from cycle ``j+2`` on are counted.
+     - ``core_reset``: a core reset 50 cycles into a run of refusals, the
+       copies 0 after it, and an exact count of the refusals that follow.
+       The lost refusal of cycle ``k+1`` is not singled out
+   * - R35
+     - Same review: the causes of a refusal were given as "a full queue, the
+       other port's demand or its priority". A queue with one free entry
+       refuses a demand of two without being full, and the priority is the
+       other port's.
+     - low
+     - Ports and Registers names the causes as too little room for the
+       bundle's demand or room taken by the priority port's bundle.
+     - ``stalls``: refusals by a queue held at threshold 2 and by the
+       priority port's demand, each counted exactly
+   * - R36
+     - Same review: software that adds the two counters to count the cycles
+       with a refusal gets up to twice the cycle count, and nothing said what
+       the counters cannot give.
+     - low
+     - Ports and Registers states it. No design change.
+     - ``stalls``: a snapshot in a cycle that refuses both ports, exact on
+       both counters
+   * - R37
+     - Same review: two snapshots more than 2\ :sup:`32` cycles apart give
+       wrong differences with nothing to show it, since SNAP_CYCLES wraps as
+       well. This holds for the slot counters too.
+     - low
+     - Ports and Registers states the limit (4.09 s at 1.05 GHz). No design
+       change.
+     - ``make eco-wrap``: both counters started 64 refusals short of the
+       wrap, with snapshots before and after it (outside the sign-off
+       bench). An interval of 2\ :sup:`32` cycles cannot be run
+   * - R38
+     - Same review, not shown: the registered R4 enables add a load to the
+       accept's clock-gate enable net, the tightest path, and the plan did
+       not say where the two registers are placed.
+     - low
+     - The ECO stage places each lag register beside its R4 clock gate and
+       connects it to the enable net with no other cell.
+     - Sign-off ``slack`` of the ECO configuration at SS on the R4
+       clock-gate enables (run records, Release 1.1 ECO)
+   * - R39
+     - Bench model of the refusals, written from the specification: the
+       Fixed latencies table gave the free flags after a pop at edge ``p``
+       one edge later than Unit queues, where the pop counts in its own
+       cycle and the accept of cycle ``p+1`` sees the entry free. The RTL
+       follows Unit queues.
+     - low
+     - The Fixed latencies row is corrected. No design change.
+     - ``stalls``: a probe bundle released by a queue pop in cycle ``p`` is
+       accepted in cycle ``p+1``, checked against the model

@@ -430,7 +430,9 @@ accept of a slot in cycle ``a``             in the slot counter at the end
 refusal of port P's bundle in cycle ``c``   in port P's refusal counter at
                                             the end of ``c+1``
 pop of a queue head at edge ``p``           free flags and STATUS updated
-                                            at edge ``p+1``
+                                            at edge ``p``, so the accept of
+                                            cycle ``p+1`` counts the entry
+                                            free
 ==========================================  ==============================
 
 
