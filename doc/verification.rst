@@ -405,6 +405,74 @@ The testbench predicts no literal pointer and no order between waves in a
 queue, except in the round-robin case and in the pick order check, where
 every launched wave stays ready.
 
+Revision 1 bench
+----------------
+
+Release 1.1 adds the refusal counters as an ECO. The 1.0 bench stays as it
+is, and ``eco/refusal_counters_tb.patch`` revises a copy of it for the
+revised RTL, written from the changed Registers section by another author
+than the RTL's. The model maps SNAP_REFUSED0 and SNAP_REFUSED1 as read-only,
+leaves 0x088 unmapped and gives INFO with revision 1. These are the only 1.0
+expectations that change. It also steps, at every ``core_clk`` edge, the
+core reset synchronizer, the registered R4 enables, both counters and the
+steering accept from the registered free flags, each port's demand in R4 and
+the priority port.
+
+The bench cannot see R4, so the model counts exactly only where it knows
+every bundle that reaches R4: from a reset or a full drain until a wave
+starts, and for probe bundles. A probe is one bundle launched on an idle
+port with its fills held back, so that it stands in R4 from seven cycles
+after its fill and the model decides each cycle's accept. In traffic the
+count is a range whose top drops by one for each bundle of that port seen at
+a queue head. The snapshot edge comes from SNAP_CYCLES and must fall within
+its AXI write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - refusal checks
+   * - ``stalls``
+     - tex held at threshold 2 and stalled, tex bundles waiting on both
+       ports, a snapshot in a cycle that refuses both ports and one after
+       the release, in which port 0 goes first and port 1 a cycle later,
+       both exact; a range after the random traffic
+   * - ``core_reset``
+     - the same probes with a core reset 50 cycles into the refusals, the
+       copies 0 after it, then the probes again, exact
+   * - ``axi_reset``
+     - the same probes with an AXI reset 50 cycles into the refusals, counts
+       unchanged, exact
+   * - ``regs``
+     - INFO, reads after each reset, writes to SNAP_REFUSED ignored with
+       OKAY, 0x088 SLVERR, 0x082 and 0x087 misaligned, three snapshots with
+       valu0 held at threshold 4
+   * - ``workload``, ``full``
+     - every snapshot of the split, mixed and shuffled phases and of the
+       bursts against a range, exact where the ports are parked
+
+``make eco-wrap`` compiles the bench with a second top,
+``eco/tb/refusal_wrap.sv``, which starts both counters and the model's
+counts 64 refusals short of the wrap, and runs ``stalls``, whose snapshots
+then fall before and after the wrap. It runs outside the sign-off bench,
+since it reaches inside the design. ``make eco-wrap-bad`` leaves the model
+behind and sees the bench fail.
+
+Each new check failed once on a broken copy of the revised RTL: a counter
+one cycle late, SNAP_REFUSED1 reading counter 0, a snapshot taking the new
+count, port 1 not counted while port 0 is refused, counters not reset by a
+core reset or also reset by an AXI reset, counters adding 2, INFO at
+revision 0, 0x088 mapped, SNAP_REFUSED0 writable, and the 1.0 RTL. A
+saturating counter passes all twelve runs and fails the wrap run. The first
+RTL patch, whose snapshot copies were one bit wide, failed ``stalls``,
+``core_reset`` and ``axi_reset``.
+
+Left out: in traffic the bottom of the range does not rise, so a counter
+that counts too little there is caught by the probes alone. The probes open
+their runs, because the model does not know the priority port after
+traffic. A threshold write that moves a flag of a non-empty queue ends the
+exact count. Counter bits above bit 12 toggle only in the wrap run.
+
 Mutants
 -------
 
@@ -459,6 +527,11 @@ Each of the project's own checks was seen to fail on a bad input once.
      - ``make xcheck-bad``: the reset of ``s_axi_bvalid`` removed in a copy
        of the RTL
      - ``s_axi_bvalid`` unknown in core cycle 5
+   * - ``make eco-wrap``
+     - ``make eco-wrap-bad``: the counters started near the wrap in the
+       design only
+     - ``BENCH FAIL: stalls``, SNAP_REFUSED0 reads 00000013 where 00000053
+       is expected
    * - ``make vt-all``
      - a small design with two SLVT cells, and one with all logic in LVT;
        a GDS holding one SLVT cell, an empty GDS and a missing file
