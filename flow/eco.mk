@@ -16,7 +16,7 @@ ECO_START_SUM = eco/release_1.0_def.sha256
 ifeq ($(BUILD_DIR),build/$(DESIGN))
 
 .PHONY: eco-source eco-synth eco-layout eco-netlist eco-final eco-netlist-equiv eco-views eco-update-views eco-signoff-function \
-  eco-checks
+  eco-checks eco-compare-views
 
 eco-source: $(ECO_APPLIED)
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -73,6 +73,14 @@ eco-views: eco-final
 eco-update-views: eco-views
 	mkdir -p views/1.1
 	cp $(addprefix $(ECO_BUILD)/views/,$(COMMITTED_VIEWS)) views/1.1/
+
+# committed views of the two releases: LEF and pin order equal, Liberty arcs that moved over 1 ps
+eco-compare-views:
+	cmp views/$(DESIGN).lef views/1.1/$(DESIGN).lef
+	cmp views/$(DESIGN)_pins.txt views/1.1/$(DESIGN)_pins.txt
+	for corner in ss ff; do \
+	  python3 scripts/compare_liberty.py views/$(DESIGN)_$$corner.lib views/1.1/$(DESIGN)_$$corner.lib 1.0 || exit 1; \
+	done
 
 eco-signoff-function: $(ECO_APPLIED)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function

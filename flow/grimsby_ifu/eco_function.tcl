@@ -239,9 +239,8 @@ buffer_beside_driver $reset_root $reset_loads $tap_buffer ${patch_prefix}_reset
 # clock leaves
 # The new registers get leaf buffers of their own, driven from the level above the nearest
 # register leaf as the memories are, so no start register's leaf gains a load. Registers are
-# grouped by place, about twenty a leaf. Each new buffer stands beside the leaf buffer that it
-# joins, where the level above is already wired: placed among its registers instead, its
-# input wire delayed the other leaves of that level by up to 11 ps.
+# grouped by place, about twenty a leaf, and each new buffer stands among its registers. The
+# new buffers still load the level above: the leaves beside them come 5 ps later at SS.
 proc register_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -324,9 +323,8 @@ foreach group_members $members {
     $iterm connect $parent
     lappend pins [get_pins [[$iterm getInst] getName]/CLK]
   }
-  lassign [pin_location [driver_iterm $leaf]] leaf_x leaf_y
   insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins $pins \
-    -location [list [expr {$leaf_x / $dbu}] [expr {$leaf_y / $dbu}]] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name ${patch_prefix}_clkbuf_$leaf_index -net_name ${patch_prefix}_clknet_$leaf_index
   puts [format "eco: leaf %d, %d registers below %s, beside %s" $leaf_index [llength $group_members] \
     [$parent getName] [$leaf getName]]
