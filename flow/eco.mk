@@ -46,7 +46,7 @@ $(ECO_PATCH_DIR)/netlist.v: $(ECO_APPLIED) $(FLOW_DIR)/eco_refusal.v $(FLOW_DIR)
 # the ECO stage writes the patched layout as the routed database of its own build, and what
 # the finish stage made from an earlier one is removed
 $(ECO_BUILD)/6_route.odb: $(BUILD_DIR)/6_final.odb $(ECO_PATCH_DIR)/netlist.v $(ECO_BUILD)/1_synth.v $(ECO_START_SUM) \
-  flow/lib/eco_function.tcl $(FLOW_DIR)/eco_function.tcl $(LATE_LIB) $(SDC_FILES)
+  flow/lib/eco_function.tcl flow/lib/eco_common.tcl $(FLOW_DIR)/eco_function.tcl $(LATE_LIB) $(SDC_FILES)
 	sha256sum --quiet -c $(ECO_START_SUM)
 	rm -rf $(ECO_BUILD)/6_route.* $(ECO_BUILD)/6_final* $(ECO_BUILD)/views $(ECO_BUILD)/$(DESIGN).png
 	mkdir -p $(ECO_BUILD)/reports
@@ -73,6 +73,13 @@ eco-views: eco-final
 eco-update-views: eco-views
 	mkdir -p views/1.1
 	cp $(addprefix $(ECO_BUILD)/views/,$(COMMITTED_VIEWS)) views/1.1/
+
+# where the ECO's cells stand, for the run record
+runs/eco_cells_1.1.png: $(ECO_BUILD)/6_final.def scripts/eco_cells_picture.py
+	python3 scripts/eco_cells_picture.py $< $(foreach name,fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef) $@
+
+runs/layout_1.1.png: $(ECO_BUILD)/$(DESIGN).png
+	convert $< -resize 600x -colors 64 $@
 
 # committed views of the two releases: LEF and pin order equal, Liberty arcs that moved over 1 ps
 eco-compare-views:

@@ -77,7 +77,8 @@ $(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/6_final.def flow/lib/picture.tcl
 	  > $(BUILD_DIR)/picture.log 2>&1
 
 # timing repair on the routed database, outside the default chain
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl $(FLOW_DIR)/eco.tcl $(LATE_LIB) $(SDC_FILES)
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/eco_common.tcl $(FLOW_DIR)/eco.tcl $(LATE_LIB) \
+  $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/7_eco.log flow/lib/eco.tcl
 
 include flow/views.mk flow/growth.mk flow/integration.mk

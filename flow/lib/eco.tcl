@@ -4,6 +4,7 @@ load_stage 6_route
 prepare_timing
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(FLOW_ROOT)/lib/report.tcl
+source $::env(FLOW_ROOT)/lib/eco_common.tcl
 
 # parasitics of the routed design
 # extracted here, not taken from the finish stage, so that finish can later read this stage's
@@ -27,16 +28,6 @@ set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
 set connections [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -47,25 +38,6 @@ source $::env(FLOW_DIR)/eco.tcl
 
 # new and resized cells
 # a threshold swap keeps the cell's outline and pins, so such a cell stays where it is
-proc same_pins {old new} {
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      return 0
-    }
-    set box [$mterm getBBox]
-    set other_box [$other getBBox]
-    foreach side {xMin yMin xMax yMax} {
-      if {[$box $side] != [$other_box $side]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
 set db [ord::get_db]
 set added {}
 set resized {}

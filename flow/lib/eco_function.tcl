@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 prepare_timing
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(FLOW_ROOT)/lib/report.tcl
+source $::env(FLOW_ROOT)/lib/eco_common.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $start_build/6_final_$corner.spef
 }
@@ -20,16 +21,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # start cells and connections
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -77,19 +68,17 @@ proc read_patch_netlist {path} {
   return $cells
 }
 
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  list $x $y
-}
-
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  inst_center [$iterm getInst]
 }
 
 proc driver_iterm {net} {
@@ -189,26 +178,6 @@ proc tap_tree {root loads buffer_cell name} {
 source $::env(FLOW_DIR)/eco_function.tcl
 
 # new and changed cells
-proc same_pins {old new} {
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
-      return 0
-    }
-    set box [$mterm getBBox]
-    set other_box [$other getBBox]
-    foreach side {xMin yMin xMax yMax} {
-      if {[$box $side] != [$other_box $side]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
 # Every start cell stays where it is. A start cell may change only to a twin of the same
 # outline and pins, which the repair's threshold swaps are.
 proc changed_cells {} {
