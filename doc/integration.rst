@@ -500,6 +500,104 @@ buffers, 1,404 clock buffers and inverters and 110 clock gates, beside 3,466
 taps. The merged GDS holds no SLVT cell (``make gds-vt``).
 
 
+Release 1.1
+===========
+
+Release 1.1 is the layout of release 1.0 with the refusal counters of
+revision 1 added by a functional ECO (run records, Release 1.1: refusal
+counters ECO). The sections above describe release 1.0. For release 1.1
+they hold with the changes below, and its views are committed under
+``views/1.1/``. ``make eco-compare-views`` compares the two sets.
+
+Registers
+  SNAP_REFUSED0 (0x080) and SNAP_REFUSED1 (0x084) are new, SNAPSHOT copies
+  nine counters, and INFO[31:24] reads 1. Ports and Registers, section
+  Registers, gives the rules and what software written for revision 0 sees.
+
+Outline, pins and pin order
+  Unchanged. The LEF abstract and the pin order of 1.1 equal those of 1.0
+  byte for byte, and the sign-off's ``frozen`` check found the ports, the
+  outline, the pin shapes, the pin order and the place of every 1.0 cell
+  unchanged.
+
+Clocks
+  The 130 new registers hang on seven new leaf buffers driven from the
+  level above the nearest register leaf, so no 1.0 register's leaf gained
+  a load. The new buffers load that level, and the leaves beside them come
+  up to 5 ps later at SS. The clock report of the 1.1 layout gives 275.0 ps
+  mean arrival at the ``core_clk`` registers at SS (274.7 in 1.0) and
+  166.6 ps at FF (166.5), and the port registers within 12.4 ps of the mean
+  at SS and 10.4 ps at FF. ``axi_clk`` is unchanged within 0.5 ps.
+
+Scan
+  The new registers are on chains 0 to 14, in runs between two flops of each
+  chain, so every chain keeps its first and last flop and its ports. A
+  chain's inversion follows its length, since ``SDFHx1`` has only QN.
+
+  ======  ==========  =====  =========  =====  =========
+  chain   clock       1.0    inverting  1.1    inverting
+  ======  ==========  =====  =========  =====  =========
+  0       core_clk    1,240  no         1,248  no
+  1       core_clk    1,239  yes        1,247  yes
+  2       core_clk    1,239  yes        1,247  yes
+  3       core_clk    1,239  yes        1,248  no
+  4       core_clk    1,239  yes        1,248  no
+  5       core_clk    1,240  no         1,248  no
+  6       core_clk    1,239  yes        1,248  no
+  7       core_clk    1,239  yes        1,248  no
+  8       core_clk    1,239  yes        1,248  no
+  9       core_clk    1,239  yes        1,248  no
+  10      core_clk    1,239  yes        1,248  no
+  11      core_clk    1,239  yes        1,248  no
+  12      core_clk    1,239  yes        1,248  no
+  13      core_clk    1,239  yes        1,248  no
+  14      core_clk    1,240  no         1,248  no
+  15      axi_clk     111    yes        111    yes
+  ======  ==========  =====  =========  =====  =========
+
+  The chains hold 18,829 scan flops. ``make eco-checks`` matched the chain
+  report of the ECO stage to the routed layout and shifted through all 16
+  chains.
+
+Timing arcs
+  The Liberty abstracts of 1.1 differ from 1.0's where the ECO loaded a net
+  or a clock level of the 1.0 layout. Of 4,472 tables at SS, 141 moved by
+  more than 1 ps at some point of the table, and none by more than 11.6 ps.
+  At FF 90 moved, the most the ``s_axi_rdata`` arcs at the far end of their
+  tables (17.0 ps, and 1.4 ps at the middle). The largest at SS are listed
+  below, at the middle of each table.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20 20
+
+     * - arcs
+       - 1.0
+       - 1.1
+       - cause
+     * - ``axi_clk`` minimum period
+       - 553.8 ps
+       - 565.4 ps
+       - not traced to one path; the ``s_axi_wvalid`` paths into the write
+         data registers, whose gates stand beside the patch, are 7 ps later
+         in the flow's timing at SS
+     * - ``scan_out[15]`` from ``axi_clk``
+       - 537.7 ps rise
+       - 548.9 ps rise
+       - its last flop, ``aw_addr[3]``, also drives a tap into the patch
+     * - ``scan_out[3]``, ``scan_out[4]`` from ``core_clk``
+       - 505.9, 507.9 ps
+       - 517.3, 518.2 ps
+       - their last flops' leaves, 5 ps later, and their QN wires
+     * - every reset-gated valid and ready output from ``core_clk``
+       - for example ``ic_req_valid`` 788.1 ps
+       - 794.9 ps
+       - the reset synchronizer also drives the patch's reset buffer
+     * - ``scan_in[7]`` setup and hold
+       - -78.0, 152.8 ps
+       - -69.0, 144.6 ps
+       - the chain's first flop, whose leaf moved
+
 Open items
 ==========
 

@@ -145,3 +145,52 @@ run that decided something is in the file named in the last column.
      - not kept
      - not kept
      - eco.rst
+   * - release 1.1 ECO, patch mapped at 850 ps
+     - working copy before c7d7969
+     - 17
+     - ECO, routed
+     - -138.1
+     - not kept
+     - +9.2
+     - not run
+     - 0
+     - not kept
+     - not kept
+     - eco_refusal.rst
+   * - release 1.1 ECO, reset tapped at the root of its tree
+     - c7d7969
+     - 17
+     - ECO, routed, views
+     - +20.1
+     - 0.0
+     - +9.2
+     - not run
+     - 0
+     - not kept
+     - not kept
+     - eco_refusal.rst
+   * - release 1.1 ECO, reset tapped at a leaf
+     - working copy between c7d7969 and 3dcae20
+     - 17
+     - ECO, routed
+     - +3.9
+     - 0.0
+     - +9.1
+     - not run
+     - 0
+     - not kept
+     - not kept
+     - eco_refusal.rst
+   * - release 1.1 ECO
+     - ee4a9e2
+     - 17
+     - ECO, GDS, whole sign-off
+     - +16.4
+     - 0.0
+     - +9.2
+     - not run
+     - 0
+     - 18,213
+     - 88,775
+     - eco_refusal.rst
+

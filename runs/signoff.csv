@@ -17,3 +17,21 @@ grimsby_ifu,setup_slack_ns,0.034464
 grimsby_ifu,synth_cells,75287
 grimsby_ifu,timed_endpoints,78528
 grimsby_ifu,wire_length_um,712362
+grimsby_ifu_eco,bench_burst_slots_per_kcycle,8000
+grimsby_ifu_eco,bench_latency_cycles,6
+grimsby_ifu_eco,bench_shuffled_slots_per_kcycle,5999.7
+grimsby_ifu_eco,bench_slots_per_kcycle,6000
+grimsby_ifu_eco,bench_split_slots_per_kcycle,6000
+grimsby_ifu_eco,cell_area_um2,14101.5
+grimsby_ifu_eco,core_area_um2,30228.5
+grimsby_ifu_eco,die_area_um2,30987.4
+grimsby_ifu_eco,excepted_endpoints,8
+grimsby_ifu_eco,exceptions,4
+grimsby_ifu_eco,hold_slack_ns,0.009021
+grimsby_ifu_eco,max_delays_ns,10.952
+grimsby_ifu_eco,period_ns,0.952
+grimsby_ifu_eco,power_mw,101.745
+grimsby_ifu_eco,setup_slack_ns,0.037065
+grimsby_ifu_eco,synth_cells,75233
+grimsby_ifu_eco,timed_endpoints,79048
+grimsby_ifu_eco,wire_length_um,719026

@@ -178,3 +178,17 @@ of the whole sign-off run on that layout passed on the four committed views.
 Not checked: no top has placed or routed against the LEF abstract, neither
 netlist was simulated, the mode SDCs were not read back by sign-off, and the
 FF abstract was not compared with flat timing.
+
+Release 1.1
+===========
+
+``make eco-views`` writes the same views from the routed database of the
+ECO (``build/grimsby_ifu_eco/views``) by the same rules, and ``make
+eco-update-views`` copies the four committed ones into ``views/1.1/``. The
+sign-off configuration of the ECO compares them in its ``rebuilt`` check.
+``make eco-compare-views`` found the LEF abstract and the pin order of 1.1
+equal to 1.0's byte for byte, as expected, since the ECO keeps the outline,
+the pins and the supply straps. Of the 4,472 timing tables of each Liberty
+abstract, 141 at SS and 90 at FF moved by more than 1 ps, the largest by
+11.6 ps at SS and 17.0 ps at FF. The integration notes, section Release 1.1,
+list them with their causes.
