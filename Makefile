@@ -51,7 +51,7 @@ signoff: all views eco-views
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	signoff run $(ECO_CONFIG) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k eco-checks eco-wrap eco-compare-views || status=1; \
 	exit $$status
 
 clean:
