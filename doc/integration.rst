@@ -18,7 +18,9 @@ byte for byte, unless its table or sentence names one of the project's own
 reports, and those reports were run on the same layout. Power and IR drop
 come from the run with ``--record`` at commit 5c54d23, and the release run
 gave the same figures. ``make views`` writes the hand-off views from the routed database,
-among them the LEF and Liberty abstracts and the pin order.
+among them the LEF and Liberty abstracts and the pin order. Release 1.1 adds
+two refusal counters to this layout by a functional ECO, and section
+Release 1.1 gives what changes for the integrator.
 
 
 Outline and layers
@@ -607,8 +609,9 @@ Open items
   88,180 after the clock tree and hold repair.
 * The two-cycle reset minimum is not exercised by any run, and the chip has
   not been timed flat with the block.
-* The ECO stage (``make eco``) stays outside the default flow. It was shown
-  on a damaged copy of this layout (Run records, ECO stage on a damaged
-  copy).
+* The timing ECO stage (``make eco``) stays outside the default flow. It was
+  shown on a damaged copy of this layout (Run records, ECO stage on a damaged
+  copy). The functional ECO of release 1.1 is its own stage (``make
+  eco-layout``).
 * One mutant survives in the whole sign-off (29 of 30 caught). It removes
   the reset of a wave's fill-error bits, which no port can observe.

@@ -192,3 +192,45 @@ sign-off (533 s, mutants the longest part) and then the early sign-off
 checks end, instead of after the function sign-off, would take about
 three more minutes off; the run already meets the aim of 30 minutes, so
 the schedule stays as it is.
+
+Release 1.1 steps
+=================
+
+Release 1.1 adds four steps: the function sign-off of the ECO
+configuration, on CPUs 12 to 14 beside the 1.0 function sign-off on 8 to 11;
+the wrap run of the revised bench; the ECO stage on the flow's CPUs once the
+flow has ended, with the revised RTL synthesized for the proof; and the
+equivalence of the ECO netlist, claimed by whichever lane of routed checks
+is free once the ECO stage has passed. ``env -i PATH="$PATH" bash .ci/run``
+in a fresh clone of commit ca14910 ended with exit status 0 after 1,037 s
+(17 min 17 s). The last four minutes overlapped the start of the release
+sign-off run and the end of a recording run on the same machine::
+
+  step             result    started  seconds
+  tools            passed          0        0
+  function         passed          0      590
+  eco-function     passed          0      775
+  eco-wrap         passed        775        1
+  reset-x-rtl      passed        776        0
+  place            passed          0       44
+  gate-place       passed         44        1
+  early            passed        776      261
+  floorplan        passed        776       20
+  flow             passed         45      123
+  gate-route       passed        168        0
+  cell-models      passed        168        0
+  eco              passed        168       50
+  equivalence      passed        218       18
+  scan             passed        218       14
+  reset-x-netlist  passed        232        1
+  vt-mix           passed        233       15
+  routed-layers    passed        236      101
+  eco-equivalence  passed        248       20
+  wall time: 1037 s
+  failed steps: none
+  19 passed, 0 failed
+
+The ECO's function sign-off on three CPUs (775 s) now sets the critical
+path ahead of the early sign-off. The ECO stage took 50 s, and its check of
+the start layout's hash passed, so the fresh clone rebuilt the 1.0 DEF byte
+for byte.
