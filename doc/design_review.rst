@@ -419,8 +419,10 @@ its counterexample.
      - low
      - The ECO stage places each lag register beside its R4 clock gate and
        connects it to the enable net with no other cell.
-     - Sign-off ``slack`` of the ECO configuration at SS on the R4
-       clock-gate enables (run records, Release 1.1 ECO)
+     - The flow's timing of the ECO layout: the R4 clock-gate enables at
+       +128.4 and +137.6 ps at SS, against +132.2 ps for port 0 in 1.0, and
+       sign-off ``slack`` of the ECO configuration (run records, Release
+       1.1: refusal counters ECO)
    * - R39
      - Bench model of the refusals, written from the specification: the
        Fixed latencies table gave the free flags after a pop at edge ``p``
