@@ -57,7 +57,9 @@ signed-off one in ``eco/release_1.0_def.sha256``. It then:
     load with ``-match_cell_footprint`` and the start cells locked, and
     stops if a start cell moved or changed its outline.
 11. Destroys the wires of the touched nets, routes them incrementally,
-    extracts and times both corners. Where an end misses, it repairs setup
+    extracts and times every end at both corners with the flow's
+    constraints, which leave ``scan_en`` free so that shift paths are timed
+    with the functional ones. Where an end misses, it repairs setup
     and hold with cell moves, cloning, pin swaps, remapping and buffer
     removal turned off and the start cells locked, legalizes and routes
     again.
