@@ -116,3 +116,34 @@ and no SLVT cell in the GDS, the routed-layer and M7 reservation check, and
 the views against the RTL's ports. ``antenna`` has no rules in the kit,
 ``levels`` no hardened block and ``faults`` no entry, and the configuration
 freezes nothing.
+
+Release 1.1
+===========
+
+Release 1.1 is commit d728eeb: the refusal counters of revision 1 added to
+the 1.0 layout by the ECO stage (run records, Release 1.1: refusal counters
+ECO). Its figures had been recorded in runs/signoff.csv from the working
+build (commit aded5f3). ``make signoff`` in a fresh clone of d728eeb with
+an empty ``build/`` (a link to an empty folder) ran from 21:37 to 22:59,
+82 minutes, and ended with exit status 0::
+
+  SIGNOFF PASS grimsby_ifu: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  frozen       5 of 5 items passed, 365 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS grimsby_ifu_eco: 31 passed; not applicable: antenna, levels, faults
+  4472 tables compared, 141 changed by more than 1.0 ps, largest change 11.61 ps
+  4472 tables compared, 90 changed by more than 1.0 ps, largest change 17.00 ps
+
+The run rebuilt the 1.0 layout first. Its DEF hashed to the signed-off one
+(the ECO stage checks it before it starts), and the ECO's final DEF equalled
+the working build's byte for byte. ``make checks`` on the 1.0 build and
+``make eco-checks``, ``make eco-wrap`` and ``make eco-compare-views`` on the
+ECO build all passed: both netlists proved equal to their RTL, the scan
+chain reports matched and every chain shifted, the reset X checks passed on
+both RTLs and netlists, no SLVT cell in either GDS, and the committed views
+of each release hold every RTL port. Every figure of the ECO configuration
+equalled the recording run's: setup +37.1 ps at SS, hold +9.0 ps at FF, IR
+drop 1.65% on VDD and 1.50% on VSS, power 101.7 mW, 611 cells added, none
+removed, resized or moved, 864 nets rerouted, mutants 29 of 30 and 20 of 20,
+coverage 99.5% of lines and 99.7% of branches.
