@@ -234,3 +234,7 @@ The ECO's function sign-off on three CPUs (775 s) now sets the critical
 path ahead of the early sign-off. The ECO stage took 50 s, and its check of
 the start layout's hash passed, so the fresh clone rebuilt the 1.0 DEF byte
 for byte.
+
+The same command in a fresh clone of commit 9da23bd, with the machine
+otherwise idle, ended with exit status 0 after 963 s (16 min 3 s), 19
+passed: the ECO's function sign-off took 710 s and the ECO stage 43 s.

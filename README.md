@@ -35,7 +35,7 @@ is from sign-off's own timer. Release 1.0's table is kept under Release 1.0.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% of lines, 99.7% of branches; 29 of 30 and 20 of 20 on the revised RTL | sign-off `coverage`, `mutants` |
 | equivalence | ECO netlist equal to the revised RTL, 1.0 netlist to 1.0 RTL | proved | sign-off `equiv`, `rtl`; `make eco-netlist-equiv`, `make equiv` |
 | scan | 16 chains, axi_clk flops apart | 15 core chains of 1,247 or 1,248 flops, one axi_clk chain of 111, all shift | `make eco-checks` |
-| CI time | aim of 30 minutes | 17 min 17 s with the ECO steps (run records, CI time) | `.ci/run` |
+| CI time | aim of 30 minutes | 16 min 3 s with the ECO steps (run records, CI time) | `.ci/run` |
 | power | not a target | 101.7 mW on the workload at 0.952 ns, 65 mW of it in the macros (estimate) | sign-off `power` |
 
 ## Status
