@@ -13,17 +13,17 @@ top_supply_layer = "M9"
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
 
-# functional clocks
+# functional clocks of the 1.15 GHz speed grade
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.952
+period_ns = 0.869
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func"]
-period_ns = 1.904
+period_ns = 1.738
 uncertainty_ns = [0.008, 0.055]
 
 # scan shift

@@ -858,7 +858,7 @@ package ifu_ref_model;
   localparam bit [11:0] REG_SNAP_SLOTS = 12'h060;
   localparam bit [11:0] REG_SNAP_CYCLES = 12'h078;
   localparam bit [11:0] REG_SNAP_REFUSED = 12'h080;
-  localparam bit [7:0] REVISION = 8'd1;
+  localparam bit [7:0] REVISION = 8'd2;
 
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -952,6 +952,103 @@ package ifu_ref_model;
     function int wave_weight(int w);
       int value = int'(weight[w / 8][4 * (w % 8) +: 4]);
       return value == 0 ? 1 : value;
+    endfunction
+  endclass
+
+  // DROPPED by core_clk edge. A fill dropped at its handshake edge h is counted at h+2, and a
+  // write performed at edge e keeps only the drop counted at e. A write that an AXI reset may
+  // have abandoned leaves two counts open until a read shows which one holds.
+  class ifu_dropped_model;
+    bit [15:0] count;
+    bit [15:0] unwritten;
+    bit open;
+    bit drop_at [longint];
+    bit clear_at [longint];
+
+    function new();
+      count = 0;
+      unwritten = 0;
+      open = 0;
+    endfunction
+
+    function void dropped(longint handshake);
+      drop_at[handshake] = 1;
+    endfunction
+
+    // certain is 0 when an AXI reset may abandon the write
+    function void clear(longint performed, bit certain = 1);
+      clear_at[performed] = certain;
+    endfunction
+
+    // the write was answered, so it was performed
+    function void confirm();
+      open = 0;
+    endfunction
+
+    function bit pending();
+      return drop_at.size() != 0 || clear_at.size() != 0;
+    endfunction
+
+    function bit [15:0] counted(bit [15:0] value, bit drop);
+      return drop && value != 16'hffff ? value + 16'd1 : value;
+    endfunction
+
+    // the edge that ends cycle c
+    function void advance(longint c, bit reset);
+      bit drop = drop_at.exists(c - 2);
+      bit clearing = clear_at.exists(c);
+      if (drop)
+        drop_at.delete(c - 2);
+      if (reset) begin
+        count = 0;
+        unwritten = 0;
+      end else if (clearing) begin
+        if (!clear_at[c]) begin
+          unwritten = counted(count, drop);
+          open = 1;
+        end else
+          unwritten = {15'd0, drop};
+        count = {15'd0, drop};
+      end else begin
+        count = counted(count, drop);
+        unwritten = counted(unwritten, drop);
+      end
+      if (clearing)
+        clear_at.delete(c);
+    endfunction
+
+    // a read while nothing is pending; outcome names the count that held when two were open
+    function string check(bit [31:0] value, output string outcome);
+      string why;
+      outcome = "";
+      if (value == {16'd0, count}) begin
+        if (open)
+          outcome = "cleared";
+        open = 0;
+        return "";
+      end
+      if (open && value == {16'd0, unwritten}) begin
+        outcome = "not cleared";
+        count = unwritten;
+        open = 0;
+        return "";
+      end
+      if (open)
+        why = $sformatf("reads %08h, expected %04h if the write was performed or %04h if not", value, count, unwritten);
+      else
+        why = $sformatf("reads %08h, expected %04h", value, count);
+      outcome = "neither";
+
+      // the count follows the design after a miss, so that later checks stand alone
+      deposit(value[15:0]);
+      return why;
+    endfunction
+
+    // a count written into the register between two edges
+    function void deposit(bit [15:0] value);
+      count = value;
+      unwritten = value;
+      open = 0;
     endfunction
   endclass
 
