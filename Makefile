@@ -6,12 +6,11 @@ include flow/flow.mk
 include model/model.mk
 include flow/eco_damage.mk
 include flow/pins.mk
-include flow/metal.mk
 include flow/overflow.mk
 
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: all check-floorplan check-floorplan-bad check-spares check-spares-bad vt-mix gate-place gate-route early signoff-function signoff clean ready-paths
+.PHONY: all check-floorplan check-floorplan-bad check-spares check-spares-bad vt-mix gate-place gate-route early signoff-function signoff clean ready-paths path-groups
 
 all: gds picture
 
@@ -59,6 +58,13 @@ gate-place: $(BUILD_DIR)/4_place.odb
 gate-route: $(BUILD_DIR)/6_final.odb
 	python3 scripts/flow_gate.py route $(BUILD_DIR)/6_route.log $(BUILD_DIR)/reports/6_final_summary.rpt
 
+# failing setup ends of a stage, grouped by unit and register
+GROUPS_STAGE ?= 4_place
+
+path-groups: $(BUILD_DIR)/$(GROUPS_STAGE).def
+	GROUPS_STAGE=$(GROUPS_STAGE) GROUPS_REPORT=$(BUILD_DIR)/reports/$(GROUPS_STAGE)_groups.rpt \
+	  $(CHECK_OPENROAD) scripts/path_groups.tcl
+
 # sign-off
 
 early: $(BUILD_DIR)/4_place.def
@@ -67,13 +73,11 @@ early: $(BUILD_DIR)/4_place.def
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# Releases 2.0 and 2.1 are built and signed off one after the other. The project's checks run
-# even when sign-off fails, and the target fails if either does.
-signoff: all views metal-views metal-synth
+# The project's checks run even when sign-off fails, and the target fails if either does.
+signoff: all views
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
-	signoff run $(METAL_CONFIG) || status=1; \
-	$(MAKE) -k checks wrap metal-checks metal-wrap || status=1; \
+	$(MAKE) -k checks wrap dropped-wrap || status=1; \
 	exit $$status
 
 clean:

@@ -20,13 +20,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.869,
+      "target_ns": 0.869
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.904,
-      "target_ns": 1.904
+      "period_ns": 1.738,
+      "target_ns": 1.738
     }
   ],
   "reset": {

@@ -1,5 +1,5 @@
-set core_period 952
-set axi_period 1904
+set core_period 869
+set axi_period 1738
 source constraints/grimsby_ifu_clocks.sdc
 
 # scan shift off
@@ -10,5 +10,5 @@ if {![info exists scan_en_free] || !$scan_en_free} {
 }
 
 # scan ports are timed at half a core_clk period
-set scan_budget 476
+set scan_budget 434.5
 source constraints/grimsby_ifu_ports.sdc

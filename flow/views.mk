@@ -8,8 +8,9 @@ VIEWS_SETUP = flow/lib/load.tcl $(FLOW_DIR)/setup.tcl
 VIEWS_COPIED = .odb .def .gds _slow.spef _fast.spef
 PORT_VIEWS = $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_pins.txt
 COMMITTED_VIEWS = $(PORT_VIEWS) $(DESIGN)_spares.txt
-# release 1.0's views stand in views/, release 1.1's in views/1.1
-COMMITTED_VIEWS_DIR = views/2.0
+# release 1.0's views stand in views/, those of 1.1, 2.0 and 2.1 in views/1.1, views/2.0 and
+# views/2.1
+COMMITTED_VIEWS_DIR = views/3.0
 
 export VIEWS_DIR
 

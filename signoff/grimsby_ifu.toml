@@ -21,17 +21,20 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# hand-off views of release 2.0, committed by make update-views and rebuilt by make views
+# hand-off views, rebuilt by make views
+# The outline, pins and spare grid are those of release 2.0, so the LEF abstract, the pin
+# order and the spare map are held to 2.0's committed copies. The Liberty abstracts are
+# release 3.0's own, committed by make update-views.
 [[rebuilt]]
 committed = "views/2.0/grimsby_ifu.lef"
 built = "$build/views/grimsby_ifu.lef"
 
 [[rebuilt]]
-committed = "views/2.0/grimsby_ifu_ss.lib"
+committed = "views/3.0/grimsby_ifu_ss.lib"
 built = "$build/views/grimsby_ifu_ss.lib"
 
 [[rebuilt]]
-committed = "views/2.0/grimsby_ifu_ff.lib"
+committed = "views/3.0/grimsby_ifu_ff.lib"
 built = "$build/views/grimsby_ifu_ff.lib"
 
 [[rebuilt]]
@@ -69,8 +72,8 @@ workload = "test=workload"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.4345]
+output_ns = [0.0, 0.4345]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
