@@ -10,7 +10,7 @@ include flow/overflow.mk
 
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: all check-floorplan check-floorplan-bad check-spares check-spares-bad vt-mix gate-place gate-route early signoff-function signoff clean ready-paths path-groups
+.PHONY: all check-floorplan check-floorplan-bad check-spares check-spares-bad vt-mix gate-place gate-route early signoff-function signoff clean ready-paths path-groups hold-buffers
 
 all: gds picture
 
@@ -58,12 +58,22 @@ gate-place: $(BUILD_DIR)/4_place.odb
 gate-route: $(BUILD_DIR)/6_final.odb
 	python3 scripts/flow_gate.py route $(BUILD_DIR)/6_route.log $(BUILD_DIR)/reports/6_final_summary.rpt
 
-# failing setup ends of a stage, grouped by unit and register
+# failing setup ends of a stage, grouped by unit and register; like the checks below, these
+# reports read a stage as it is and never start the flow
 GROUPS_STAGE ?= 4_place
 
-path-groups: $(BUILD_DIR)/$(GROUPS_STAGE).def
+path-groups:
+	test -s $(BUILD_DIR)/$(GROUPS_STAGE).def
 	GROUPS_STAGE=$(GROUPS_STAGE) GROUPS_REPORT=$(BUILD_DIR)/reports/$(GROUPS_STAGE)_groups.rpt \
 	  $(CHECK_OPENROAD) scripts/path_groups.tcl
+
+# hold buffers of a routed stage by what they feed, and those on paths near setup
+HOLD_STAGE ?= 6_final
+
+hold-buffers:
+	test -s $(BUILD_DIR)/$(HOLD_STAGE).def
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_REPORT=$(BUILD_DIR)/reports/$(HOLD_STAGE)_hold_buffers.rpt \
+	  $(CHECK_OPENROAD) scripts/hold_buffers.tcl
 
 # sign-off
 

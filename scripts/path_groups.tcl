@@ -21,14 +21,19 @@ foreach file $liberty_files {
 read_def $design
 source $platform/setRC.tcl
 
-# placed stages have ideal clocks, later ones their tree
+# placed stages have ideal clocks, later ones their tree, and the final stage its extracted
+# parasitics
 if {[string match 4_* $stage]} {
   read_sdc $sdc_file
-  estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+}
+set spef $::env(BUILD_DIR)/${stage}_slow.spef
+if {[file readable $spef]} {
+  read_spef $spef
+} else {
   estimate_parasitics -placement
 }
 
