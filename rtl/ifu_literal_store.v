@@ -5,6 +5,9 @@ module ifu_literal_store (
   input  wire         alloc_valid,
   input  wire [3:0]   alloc_wave,
   input  wire [2:0]   alloc_count,
+  input  wire         s3_valid,
+  input  wire         s3_advance,
+  input  wire [3:0]   s2_wave,
   output wire         alloc_ok,
   output wire [19:0]  alloc_ptr,
 
@@ -29,8 +32,10 @@ module ifu_literal_store (
   integer l;
 
   // in-use bits, 32 per wave
+  // wave_in_use is a registered copy of the word of alloc_wave, so that the
+  // lane count and the group choice start from a flop
   reg  [511:0] in_use;
-  wire [31:0]  wave_in_use = in_use[32*alloc_wave +: 32];
+  reg  [31:0]  wave_in_use;
 
   // row group choice
   reg  [7:0] group_fits;
@@ -206,6 +211,38 @@ module ifu_literal_store (
       end
     end
   end
+
+  // in-use copy for the next S3 wave
+  // both candidates take this edge's release and allocation before the advance
+  // selects one, so that a lane released while a bundle waits in S3 can be
+  // allocated in the next cycle
+  reg  [31:0] alloc_lane;
+
+  always @* begin
+    for (l = 0; l < 32; l = l + 1) begin
+      alloc_lane[l] = alloc_valid && alloc_ok && group == l[4:2] && lane_taken[l % 4];
+    end
+  end
+
+  wire [31:0] release_lane = {31'd0, read_issue && head_release} << head_ptr;
+  wire [31:0] s2_release = head_wave == s2_wave ? release_lane : 32'd0;
+  wire [31:0] s3_release = head_wave == alloc_wave ? release_lane : 32'd0;
+  wire [31:0] s2_alloc = s2_wave == alloc_wave ? alloc_lane : 32'd0;
+  wire [31:0] s2_in_use = (in_use[32*s2_wave +: 32] & ~s2_release) | s2_alloc;
+  wire [31:0] s3_in_use = (wave_in_use & ~s3_release) | alloc_lane;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      wave_in_use <= 32'd0;
+    end else if (s3_advance) begin
+      wave_in_use <= s2_in_use;
+    end else begin
+      wave_in_use <= s3_in_use;
+    end
+  end
+
+  // copy check
+  assert property (@(posedge clk) disable iff (rst) s3_valid |-> wave_in_use == in_use[32*alloc_wave +: 32]);
 
   // macros
   wire [63:0] read_data0;
