@@ -59,12 +59,13 @@ module ifu_unit_queue #(
   endgenerate
 
   // head advance
-  // q_ready arrives late, so it only picks between the precomputed hold and
-  // advance values of the head, its valid bit and the ring read side
+  // q_ready arrives late, so every register that a pop changes takes it only
+  // as the select of its last 2:1 multiplexer. Both arms are computed from
+  // flops with the reset folded in, and they are kept as nets because
+  // synthesis otherwise merges q_ready back into the count and pointer logic.
   wire        body_empty = body_count == 5'd0;
   wire        source_valid = !body_empty || wr_valid[0];
-  wire        head_take = !q_valid || q_ready;
-  wire        head_load = head_take && source_valid;
+  wire        out_of_reset = !rst;
   reg  [63:0] body_head;
   integer k;
 
@@ -78,14 +79,15 @@ module ifu_unit_queue #(
   end
 
   wire [63:0] head_next = body_empty ? wr_data[63:0] : body_head;
-  wire [1:0]  write_count = {1'b0, wr_valid[0]} + {1'b0, wr_valid[1]};
-  wire [4:0]  count_hold = body_count + {3'd0, write_count};
-  wire [4:0]  count_take = count_hold - {4'd0, source_valid};
   wire        head_clk;
+
+  // head load, ready and not ready
+  (* keep *) wire head_load_ready = source_valid || rst;
+  (* keep *) wire head_load_held = (!q_valid && source_valid) || rst;
 
   ifu_clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (head_load | rst),
+    .enable     (q_ready ? head_load_ready : head_load_held),
     .test_enable(scan_en),
     .gated_clk  (head_clk)
   );
@@ -94,37 +96,40 @@ module ifu_unit_queue #(
     q_data <= head_next;
   end
 
+  // head valid and ring read side
+  wire [1:0]  write_count = {1'b0, wr_valid[0]} + {1'b0, wr_valid[1]};
+  wire [4:0]  count_hold = body_count + {3'd0, write_count};
+  wire [4:0]  count_take = source_valid ? count_hold - 5'd1 : count_hold;
+  wire [4:0]  read_ptr_take = source_valid ? read_ptr_plus1 : read_ptr;
+
+  (* keep *) wire       valid_ready = out_of_reset && source_valid;
+  (* keep *) wire       valid_held = out_of_reset && (q_valid || source_valid);
+  (* keep *) wire [4:0] read_ptr_ready = {5{out_of_reset}} & read_ptr_take;
+  (* keep *) wire [4:0] read_ptr_held = {5{out_of_reset}} & (q_valid ? read_ptr : read_ptr_take);
+  (* keep *) wire [4:0] count_ready = {5{out_of_reset}} & count_take;
+  (* keep *) wire [4:0] count_held = {5{out_of_reset}} & (q_valid ? count_hold : count_take);
+
+  always @(posedge clk) begin
+    q_valid <= q_ready ? valid_ready : valid_held;
+    read_ptr <= q_ready ? read_ptr_ready : read_ptr_held;
+    body_count <= q_ready ? count_ready : count_held;
+  end
+
   always @(posedge clk) begin
     if (rst) begin
-      q_valid <= 1'b0;
-      read_ptr <= 5'd0;
       write_ptr <= 5'd0;
-      body_count <= 5'd0;
-    end else begin
-      if (head_take) begin
-        q_valid <= source_valid;
-        body_count <= count_take;
-        if (source_valid) begin
-          read_ptr <= read_ptr_plus1;
-        end
-      end else begin
-        body_count <= count_hold;
-      end
-      if (wr_valid[1]) begin
-        write_ptr <= write_ptr_plus2;
-      end else if (wr_valid[0]) begin
-        write_ptr <= write_ptr_plus1;
-      end
+    end else if (wr_valid[1]) begin
+      write_ptr <= write_ptr_plus2;
+    end else if (wr_valid[0]) begin
+      write_ptr <= write_ptr_plus1;
     end
   end
 
   // occupancy against the threshold
   // the count holds every slot accepted into the write-port registers or the
-  // queue, less this cycle's pop. q_ready arrives late, so it only selects
-  // between results computed with and without the pop, and the late accept
-  // count selects after it
+  // queue, less this cycle's pop. The accept count picks among values with
+  // and without the pop, and q_ready picks last, as above.
   reg  [5:0] occupancy;
-  wire       pop = q_valid && q_ready;
   wire [5:0] limit = {1'b0, thresh};
   wire [5:0] occupancy_less1 = occupancy - 6'd1;
   wire [5:0] occupancy_plus1 = occupancy + 6'd1;
@@ -134,44 +139,72 @@ module ifu_unit_queue #(
   wire       room2 = occupancy + 6'd2 <= limit;
   wire       room3 = occupancy + 6'd3 <= limit;
   wire       room4 = occupancy + 6'd4 <= limit;
+  wire [5:0] occupancy_mask = {6{out_of_reset}};
 
-  wire [5:0] settled0 = pop ? occupancy_less1 : occupancy;
-  wire [5:0] settled1 = pop ? occupancy : occupancy_plus1;
-  wire [5:0] settled2 = pop ? occupancy_plus1 : occupancy_plus2;
-  wire       room_after0 = pop ? room0 : room1;
-  wire       room_after1 = pop ? room1 : room2;
-  wire       room_after2 = pop ? room2 : room3;
-  wire       room_after3 = pop ? room3 : room4;
+  // unit not ready, by accept count
+  (* keep *) reg [5:0] occupancy_held;
+  (* keep *) reg       free1_held;
+  (* keep *) reg       free2_held;
+  (* keep *) reg       at_thresh_held;
 
-  // acc_count is the late accept, so it only selects among ready results
+  always @* begin
+    case (acc_count)
+      2'd0: begin
+        occupancy_held = occupancy & occupancy_mask;
+        free1_held = out_of_reset && room1;
+        free2_held = out_of_reset && room2;
+        at_thresh_held = out_of_reset && !room1;
+      end
+      2'd1: begin
+        occupancy_held = occupancy_plus1 & occupancy_mask;
+        free1_held = out_of_reset && room2;
+        free2_held = out_of_reset && room3;
+        at_thresh_held = out_of_reset && !room2;
+      end
+      default: begin
+        occupancy_held = occupancy_plus2 & occupancy_mask;
+        free1_held = out_of_reset && room3;
+        free2_held = out_of_reset && room4;
+        at_thresh_held = out_of_reset && !room3;
+      end
+    endcase
+  end
+
+  // unit ready, by accept count
+  // a ready unit pops only a valid head
+  (* keep *) reg [5:0] occupancy_ready;
+  (* keep *) reg       free1_ready;
+  (* keep *) reg       free2_ready;
+  (* keep *) reg       at_thresh_ready;
+
+  always @* begin
+    case (acc_count)
+      2'd0: begin
+        occupancy_ready = (q_valid ? occupancy_less1 : occupancy) & occupancy_mask;
+        free1_ready = out_of_reset && (q_valid ? room0 : room1);
+        free2_ready = out_of_reset && (q_valid ? room1 : room2);
+        at_thresh_ready = out_of_reset && !(q_valid ? room0 : room1);
+      end
+      2'd1: begin
+        occupancy_ready = (q_valid ? occupancy : occupancy_plus1) & occupancy_mask;
+        free1_ready = out_of_reset && (q_valid ? room1 : room2);
+        free2_ready = out_of_reset && (q_valid ? room2 : room3);
+        at_thresh_ready = out_of_reset && !(q_valid ? room1 : room2);
+      end
+      default: begin
+        occupancy_ready = (q_valid ? occupancy_plus1 : occupancy_plus2) & occupancy_mask;
+        free1_ready = out_of_reset && (q_valid ? room2 : room3);
+        free2_ready = out_of_reset && (q_valid ? room3 : room4);
+        at_thresh_ready = out_of_reset && !(q_valid ? room2 : room3);
+      end
+    endcase
+  end
+
   always @(posedge clk) begin
-    if (rst) begin
-      occupancy <= 6'd0;
-      free1 <= 1'b0;
-      free2 <= 1'b0;
-      at_thresh <= 1'b0;
-    end else begin
-      case (acc_count)
-        2'd0: begin
-          occupancy <= settled0;
-          free1 <= room_after0;
-          free2 <= room_after1;
-          at_thresh <= !room_after0;
-        end
-        2'd1: begin
-          occupancy <= settled1;
-          free1 <= room_after1;
-          free2 <= room_after2;
-          at_thresh <= !room_after1;
-        end
-        default: begin
-          occupancy <= settled2;
-          free1 <= room_after2;
-          free2 <= room_after3;
-          at_thresh <= !room_after2;
-        end
-      endcase
-    end
+    occupancy <= q_ready ? occupancy_ready : occupancy_held;
+    free1 <= q_ready ? free1_ready : free1_held;
+    free2 <= q_ready ? free2_ready : free2_held;
+    at_thresh <= q_ready ? at_thresh_ready : at_thresh_held;
   end
 
 endmodule
