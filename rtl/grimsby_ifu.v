@@ -555,6 +555,9 @@ module grimsby_ifu #(
   wire [11:0]  queue_wr_valid;
   wire [767:0] queue_wr_data;
   wire [11:0]  acc_count;
+  wire         status_stall_0;
+  wire         status_stall_1;
+  wire [11:0]  status_acc_count;
 
   ifu_steer u_steer (
     .clk            (core_clk),
@@ -575,7 +578,10 @@ module grimsby_ifu #(
     .stall1         (stall_1),
     .wr_valid       (queue_wr_valid),
     .wr_data        (queue_wr_data),
-    .acc_count      (acc_count)
+    .acc_count      (acc_count),
+    .status_stall0  (status_stall_0),
+    .status_stall1  (status_stall_1),
+    .status_acc_count (status_acc_count)
   );
 
   // unit queues, index order valu0 valu1 sfu tex salu exp
@@ -718,10 +724,10 @@ module grimsby_ifu #(
     .thresh        (thresh),
     .fault_set     (fault_set),
     .fill_dropped  (fill_dropped),
-    .acc_count     (acc_count),
+    .acc_count     (status_acc_count),
     .at_thresh     (at_thresh),
-    .r4_load0      (~stall_0 | core_rst),
-    .r4_load1      (~stall_1 | core_rst)
+    .r4_load0      (~status_stall_0 | core_rst),
+    .r4_load1      (~status_stall_1 | core_rst)
   );
 
 endmodule
