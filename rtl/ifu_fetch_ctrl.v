@@ -111,6 +111,21 @@ module ifu_fetch_ctrl (
     end
   endfunction
 
+  // a + 1 == b, with each bit of a ^ b tested against its carry so that no adder
+  // stands ahead of the compare
+  function group_follows;
+    input [39:0] a;
+    input [39:0] b;
+    integer i;
+    reg [39:0] carry;
+    begin
+      for (i = 0; i < 40; i = i + 1) begin
+        carry[i] = &(a | ~((40'd1 << i) - 40'd1));
+      end
+      group_follows = (a ^ b) == carry;
+    end
+  endfunction
+
   // per-wave state seen from outside the wave blocks
   wire [32*45-1:0] pc_all;
   wire [32*43-1:0] top_all;
@@ -199,11 +214,10 @@ module ifu_fetch_ctrl (
   wire [7:0] moved_pending = pending_all[8*moved_wave +: 8];
   wire moved_held = moved_present[moved_line[2:0]] | moved_pending[moved_line[2:0]];
 
-  // target within the eight lines up to top, tested as for a fill
-  wire [39:0] moved_next_group = moved_line[42:3] + 40'd1;
+  // target within the eight lines up to top, tested as for a fill but without the incrementer
   wire moved_slot_at_or_below = moved_line[2:0] <= moved_top[2:0];
   wire moved_same_group = moved_line[42:3] == moved_top[42:3];
-  wire moved_group_below = moved_next_group == moved_top[42:3];
+  wire moved_group_below = group_follows(moved_line[42:3], moved_top[42:3]);
   wire moved_in_window = moved_slot_at_or_below ? moved_same_group : moved_group_below;
 
   // slots below the first line fetched since the window opened are empty and never requested,
@@ -433,27 +447,32 @@ module ifu_fetch_ctrl (
       wire line_step = wb_move & (wb_pc[2] ^ pc[2]);
 
       // line request and fill write
-      wire request_now = issue & grant[w];
+      // the grant is one-hot, so the wave's own want and slot stand for the shared issue and
+      // request line, and no wave waits on the other 31
+      wire request_now = grant[w] & want[w] & ~skid_valid;
+      wire [2:0] request_slot = window_valid ? top[2:0] + 3'd1 : pc[4:2];
       wire fill_now = fill_write & (fill_wave == WAVE);
-      wire [7:0] request_hit = request_now ? (8'd1 << request_line[2:0]) : 8'd0;
+      wire [7:0] request_hit = request_now ? (8'd1 << request_slot) : 8'd0;
       wire [7:0] fill_hit = fill_now ? (8'd1 << fill_slot) : 8'd0;
 
       // next state
       wire [44:0] pc_next = jump ? redirect_pc : (wb_move ? wb_pc : pc);
       wire window_update = window_valid | request_now;
       wire window_next = ~clear & window_update;
-      wire [3:0] distance_update = (request_now & ~window_valid) ? 4'd0 : distance + {3'd0, request_now};
+      wire [3:0] distance_requested = window_valid ? distance + 4'd1 : 4'd0;
+      wire [3:0] distance_update = request_now ? distance_requested : distance;
       wire [3:0] distance_next = keep_window ? {1'b0, redirect_distance} : distance_update - {3'd0, line_step};
       // a request that takes a slot at the edge its old fill is written wins, so the
       // stale line never shows as present
-      wire [7:0] fill_kept = fill_hit & ~request_hit;
-      wire [7:0] present_update = (present & ~request_hit) | fill_kept;
-      wire [7:0] error_update = (error & ~request_hit & ~fill_hit) | (fill_kept & {8{fill_error}});
+      wire [7:0] present_filled = present | fill_hit;
+      wire [7:0] error_filled = (error & ~fill_hit) | (fill_hit & {8{fill_error}});
+      wire [7:0] present_update = present_filled & ~request_hit;
+      wire [7:0] error_update = error_filled & ~request_hit;
       wire [7:0] present_next = clear ? 8'd0 : present_update;
       wire [7:0] pending_next = clear ? 8'd0 : ((pending & ~fill_hit) | request_hit);
       wire [7:0] error_next = clear ? 8'd0 : error_update;
       wire wait_next_next = (jump | wb_move) ? 1'b0 : (wait_next | (wb_drop & wb_wait_next));
-      wire head_match = head_valid & (head_wave == WAVE);
+      wire head_match = head_valid & (intake_read ? (intake_wave_1 == WAVE) : (intake_wave_0 == WAVE));
       wire redirect_load = head_match & ~redirect_valid;
       wire redirect_valid_next = redirect_load | (redirect_valid & ~apply);
 
