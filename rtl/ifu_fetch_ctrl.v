@@ -192,6 +192,8 @@ module ifu_fetch_ctrl (
   reg moved_valid;
   reg [4:0] moved_wave;
   reg [42:0] moved_line;
+  reg [42:0] moved_top;
+  reg moved_held;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -201,18 +203,23 @@ module ifu_fetch_ctrl (
     end
   end
 
+  // top and the held bits are taken at the move, a cycle ahead of the test. Neither can change
+  // at that edge, because a wave makes no request while its redirect heads the intake and
+  // nothing is applied while its pending register is empty, and a fill only turns a pending
+  // slot into a present one.
+  wire [42:0] head_top = top_all[43*head_wave +: 43];
+  wire [7:0] head_held = present_all[8*head_wave +: 8] | pending_all[8*head_wave +: 8];
+
   always @(posedge clk) begin
     if (redirect_pop) begin
       moved_wave <= head_wave;
       moved_line <= head_pc[44:2];
+      moved_top <= head_top;
+      moved_held <= head_held[head_pc[4:2]];
     end
   end
 
-  wire [42:0] moved_top = top_all[43*moved_wave +: 43];
   wire [2:0] moved_distance = moved_top[2:0] - moved_line[2:0];
-  wire [7:0] moved_present = present_all[8*moved_wave +: 8];
-  wire [7:0] moved_pending = pending_all[8*moved_wave +: 8];
-  wire moved_held = moved_present[moved_line[2:0]] | moved_pending[moved_line[2:0]];
 
   // target within the eight lines up to top, tested as for a fill but without the incrementer
   wire moved_slot_at_or_below = moved_line[2:0] <= moved_top[2:0];
@@ -228,6 +235,7 @@ module ifu_fetch_ctrl (
   reg fill_in_valid;
   reg [42:0] fill_in_addr;
   reg [10:0] fill_in_tag;
+  reg [31:0] fill_in_select;
   reg [255:0] fill_in_data;
   reg fill_in_error;
 
@@ -245,6 +253,7 @@ module ifu_fetch_ctrl (
     if (ic_fill_valid) begin
       fill_in_addr <= ic_fill_addr;
       fill_in_tag <= ic_fill_tag;
+      fill_in_select <= 32'd1 << ic_fill_tag[7:3];
       fill_in_data <= ic_fill_data;
       fill_in_error <= ic_fill_error;
     end
@@ -260,7 +269,29 @@ module ifu_fetch_ctrl (
   wire [2:0] check_epoch = fill_in_tag[10:8];
   wire [4:0] check_wave = fill_in_tag[7:3];
   wire [2:0] check_slot = fill_in_tag[2:0];
-  wire [42:0] check_top = top_all[43*check_wave +: 43];
+
+  // the wave's state, picked by the one-hot copy of the tag's wave so that no decode and its
+  // wide fan-out stand ahead of the compares
+  reg [42:0] check_top;
+  reg [7:0] check_pending_row;
+  reg [2:0] check_wave_epoch;
+  reg check_window;
+  reg check_clearing;
+  integer k;
+  always @(*) begin
+    check_top = 43'd0;
+    check_pending_row = 8'd0;
+    check_wave_epoch = 3'd0;
+    check_window = 1'b0;
+    check_clearing = 1'b0;
+    for (k = 0; k < 32; k = k + 1) begin
+      check_top = check_top | (top_all[43*k +: 43] & {43{fill_in_select[k]}});
+      check_pending_row = check_pending_row | (pending_all[8*k +: 8] & {8{fill_in_select[k]}});
+      check_wave_epoch = check_wave_epoch | (epoch_all[3*k +: 3] & {3{fill_in_select[k]}});
+      check_window = check_window | (window_all[k] & fill_in_select[k]);
+      check_clearing = check_clearing | (clearing[k] & fill_in_select[k]);
+    end
+  end
 
   // window test without a subtractor behind the wave select
   // the line lies in the eight below top when its upper bits equal top's with
@@ -271,10 +302,9 @@ module ifu_fetch_ctrl (
   wire check_group_below = check_next_group == check_top[42:3];
   wire check_in_window = check_slot_at_or_below ? check_same_group : check_group_below;
 
-  wire [7:0] check_pending_row = pending_all[8*check_wave +: 8];
   wire check_written = fill_write & (fill_wave == check_wave) & (fill_slot == check_slot);
   wire check_pending = check_pending_row[check_slot] & ~check_written;
-  wire check_epoch_match = epoch_all[3*check_wave +: 3] == check_epoch;
+  wire check_epoch_match = check_wave_epoch == check_epoch;
   always @(posedge clk) begin
     if (fill_in_valid) begin
       fill_wave <= check_wave;
@@ -326,8 +356,8 @@ module ifu_fetch_ctrl (
   // fill check, finished once this cycle's request is known
   // a request issued now for the same slot gives the slot to another line at this edge
   wire check_taken = issue & (granted_wave == check_wave) & (request_line[2:0] == check_slot);
-  wire check_ok = window_all[check_wave] & check_pending & check_in_window & check_epoch_match
-                  & (check_slot == fill_in_addr[2:0]) & ~clearing[check_wave] & ~check_taken;
+  wire check_ok = check_window & check_pending & check_in_window & check_epoch_match
+                  & (check_slot == fill_in_addr[2:0]) & ~check_clearing & ~check_taken;
 
   always @(posedge clk) begin
     if (rst) begin
