@@ -102,21 +102,30 @@ module ifu_issue_arb (
   generate
     for (w = 0; w < 16; w = w + 1) begin : g_credit
       reg [3:0] credit;
+      reg credit_left;
       wire [3:0] weight_value = weight[4*w+3:4*w];
       wire [3:0] reload_value = (weight_value == 4'd0) ? 4'd1 : weight_value;
       wire spend = charge & r1_onehot[w];
       wire [3:0] reload_next = reload_value - {3'd0, spend};
       wire [3:0] keep_next = credit - {3'd0, spend & has_credit[w]};
 
-      assign has_credit[w] = |credit;
+      // a registered copy of credit != 0, so that the pick starts from a flop; the late charge
+      // only selects at its end
+      wire reload_left = (reload_value != 4'd1) | ~spend;
+      wire keep_left = (credit[3:1] != 3'd0) | (credit[0] & ~spend);
+
+      assign has_credit[w] = credit_left;
 
       always @(posedge clk) begin
         if (rst) begin
           credit <= 4'd0;
+          credit_left <= 1'b0;
         end else if (reload) begin
           credit <= reload_next;
+          credit_left <= reload_left;
         end else begin
           credit <= keep_next;
+          credit_left <= keep_left;
         end
       end
     end
