@@ -77,7 +77,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$t
 
 # memories onto the register tree
 # a memory clock pin loads about as much as a whole leaf of registers, so each memory gets a
-# buffer of its own beside its pins, driven from the level above the nearest register leaf
+# buffer of its own beside its pins, driven from a level above the nearest register leaf.
+# The memories' inputs need 50 to 55 ps of hold, so the memories are clocked earlier than the
+# registers that drive them, which meets hold there by clock arrival and not by buffers on
+# the address paths. The read side gains the same time.
 proc input_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -112,7 +115,14 @@ dict for {memory entries} $memory_pins {
   if {$best eq ""} {
     error "no register leaf of $clock for $memory"
   }
-  set parent [input_net $best]
+  set parent $best
+  for {set level 0} {$level < $memory_clock_levels} {incr level} {
+    set above [input_net $parent]
+    if {$above eq "NULL"} {
+      error "the leaf [$best getName] has fewer than $memory_clock_levels levels above it"
+    }
+    set parent $above
+  }
   set pins {}
   foreach entry $entries {
     set iterm [lindex $entry 0]
@@ -127,7 +137,8 @@ dict for {memory entries} $memory_pins {
   }
   insert_buffer -buffer_cell $clock_memory_buffer -load_pins $pins \
     -location [list $buffer_x [expr {$y / double($dbu)}]] -buffer_name clkbuf_memory -net_name clknet_memory
-  puts [format "memory %s on %s, below the leaf %s" $memory [$parent getName] [$best getName]]
+  puts [format "memory %s on %s, %d levels above the leaf %s" $memory [$parent getName] $memory_clock_levels \
+    [$best getName]]
 }
 
 # axi_clk root padded to core_clk

@@ -117,6 +117,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_memory_buffer BUFx12f_ASAP7_75t_L
 set memory_buffer_gap 2.0
+# tree levels between a memory's clock buffer and the nearest register leaf
+set memory_clock_levels 2
 set clock_wire_layer M5
 set setup_margin 0
 # hold is repaired to 10 ps past the 8 ps uncertainty, because the repair times estimated wires
