@@ -108,6 +108,10 @@ set m7_reserved_phase 0
 
 # placement
 set place_density 0.62
+# the steering crossbar ahead of the write-port registers overflowed global routing
+set padded_registers {u_steer.wr_data*}
+set padded_levels 3
+set padded_sites 1
 
 set num_threads $::env(NUM_THREADS)
 

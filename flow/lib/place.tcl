@@ -2,6 +2,45 @@ source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 3_grid
 prepare_timing
 
+# padding on wire-heavy logic
+# The global route overflowed over the steering crossbar, whose selects stand as dense as
+# other logic but need more tracks a cell. The gates within a few levels ahead of its
+# write-port registers are padded on both sides, so that placement spreads them.
+set padded {}
+foreach pattern $padded_registers {
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend pending [list $inst 0]
+    }
+  }
+  if {[llength $pending] == 0} {
+    error "placement: no register matches $pattern"
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item inst level
+    if {$level >= $padded_levels} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set gate [$driver getInst]
+        set master [$gate getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} continue
+        if {[dict exists $seen [$gate getName]]} continue
+        dict set seen [$gate getName] 1
+        lappend padded $gate
+        lappend pending [list $gate [expr {$level + 1}]]
+      }
+    }
+  }
+}
+set_placement_padding -instances $padded -left $padded_sites -right $padded_sites
+puts "placement: [llength $padded] gates ahead of $padded_registers padded by $padded_sites sites a side"
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains
