@@ -546,3 +546,84 @@ its counterexample.
        ``frozen`` and ``goals``, and ``slack`` at FF of the 2.1
        configuration
 
+
+Review of the release 3.0 plan
+==============================
+
+H1 to H4 come from a review of the plan of release 3.0 (the 1.15 GHz speed
+grade) against the requirements and the release 2.0 repository, with the
+budgets recomputed at 0.869 ns. The plan was fixed before the work was filed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A copy of the in-use bits loaded from the S3 wave register's input
+       read the S2 wave while S3 waited for lanes. Port 0's bundle of wave 3
+       needed three lanes and waited, and S2 held wave 9 with an empty group
+       0, so the copy offered group 0 and the bundle overwrote three live
+       literals of wave 3. A copy loaded only with the S3 wave missed the
+       releases made during the wait, so the port stalled, and a release at
+       the edge that filled S3 was seen a cycle late.
+     - high
+     - The copy loads at every edge from the S2 wave and from itself, each
+       with that edge's release and allocation applied, and the advance
+       selects between them in one final multiplexer (Literal store,
+       Allocation). An assertion in the RTL checks the copy against the
+       in-use bits while S3 holds a valid bundle.
+     - ``literals`` and ``full`` of the revision 2 testbench, and the
+       mutants, on the RTL with the copy (sign-off ``design``, ``bench`` and
+       ``mutants``). Setup slack at SS into the in-use flags: at placement
+       572 failing ends before the copy, the worst at -40.4 ps in the nine
+       groups from the S3 wave, and none of those groups after it (run
+       records, Release 3.0)
+   * - H2
+     - Taking the pop out of the count, occupancy and free flags moved the
+       accept after a pop from cycle ``p+1`` to ``p+2``, so a refused
+       port's slot and its refusal count came a cycle late against Ports and
+       Registers. Keeping the precompute of release 2.0 as it was left the
+       six ready paths 24 to 35 ps short at 0.869 ns, and the plan gave a
+       ready input 320 ps where Port budgets gives 310 ps.
+     - high
+     - The pop keeps its edge. Every register that a pop changes gets its
+       values with and without the pop from flops, and ``q_NAME_ready`` is
+       only the select of the last 2:1 multiplexer ahead of each register,
+       within the 310 ps (Unit queues).
+     - ``full`` and ``stalls`` of the revision 2 testbench, with their
+       refusal counts. Setup slack at SS from every ``q_*_ready``: at
+       placement -26.9 ps at worst before the change and +38.3 ps at worst
+       after it (run records, Release 3.0)
+   * - H3
+     - The flow inserts a hold buffer only where 40 ps of setup slack
+       remains. At 0.869 ns the tex and exp ready paths (+47.6 and +48.2 ps
+       at 0.952 ns) and the macro address paths fell below that guard, so
+       their hold buffers were either refused, leaving hold at FF open, or
+       placed at a cost of 25 to 33 ps on a failing setup path. Release 2.0
+       spends about 900 hold buffers on the macros' 736 inputs.
+     - medium
+     - Hold on these ends is met by clock arrival, with the macro clock pins
+       and the ready-capturing registers on tree leaves chosen for it,
+       within the next stage's slack. It is timed on the first placed trial
+       at 0.869 ns, and a report names every hold buffer left on a path
+       within 40 ps of setup.
+     - The hold buffer report of the routed layout (``make hold-buffers``).
+       Sign-off hold at FF and setup at SS (run records, Release 3.0)
+   * - H4
+     - The plan let the utilization rise to 58 to 60% and said that LVT
+       adds area. The floorplan check passes 54% to 58%, so the 56.3% of
+       release 2.0 leaves about 500 um2 and CI fails above 58%. An LVT cell
+       has the footprint of its RVT twin.
+     - medium
+     - The starting utilization stays within 54% to 58%, so the synthesized
+       netlist may grow by about 500 um2 at the floorplan, and further
+       sizing comes from placement and tree repair. The LVT sentence is
+       corrected.
+     - ``make check-floorplan`` in CI, and the utilization in the run
+       records (56.3% at the floorplan with the spares for the release 3.0
+       RTL)

@@ -22,7 +22,7 @@ Clocks, resets and scan
 =================  ===  =====  ==========  ==================================
 port               dir  width  clock       notes
 =================  ===  =====  ==========  ==================================
-``core_clk``       in   1                  0.952 ns, 10 ns in shift
+``core_clk``       in   1                  0.869 ns, 10 ns in shift
 ``axi_clk``        in   1                  ``core_clk`` / 2, edge-aligned,
                                            10 ns in shift
 ``core_rst_n``     in   1      async       active low, at least 2 cycles
@@ -483,8 +483,8 @@ reset's 1 through edge ``j+1``, and refusals from cycle ``j+2`` on are
 counted, although R4 holds no bundle that early.
 
 The difference of two snapshots, modulo 2\ :sup:`32`, gives the refusals of a
-port between them when they are less than 2\ :sup:`32` cycles (4.09 s at
-1.05 GHz) apart. SNAP_CYCLES wraps too, so nothing shows a longer interval. The
+port between them when they are less than 2\ :sup:`32` cycles (3.73 s at
+1.15 GHz) apart. SNAP_CYCLES wraps too, so nothing shows a longer interval. The
 two counters together do not count cycles with a refusal, since both count in
 a cycle in which both ports are refused, and they give neither the number of
 refused bundles nor the cause of a refusal. When an AXI reset alone meets a

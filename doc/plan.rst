@@ -7,7 +7,7 @@ shader core and steers their slots into six execution unit queues. Two issue
 ports each take one bundle per clock. Waves 0 to 15 belong to port 0 and waves
 16 to 31 to port 1, and the local wave index within a port is ``wave[3:0]``.
 The block is closed flat as ``grimsby_ifu`` on ASAP7 with RVT and LVT cells
-only, at 1.05 GHz (``core_clk`` period 0.952 ns) at the SS corner
+only, at 1.15 GHz (``core_clk`` period 0.869 ns) at the SS corner
 (0.63 V, 100 C).
 
 A wave fetches 256-bit lines from the instruction cache into its own window of
@@ -401,9 +401,26 @@ R5.
 
 The accept drives the clock-gate enables of R2, R3 and R4 of both ports, the
 drop of the bundle in S1, the credit charge and the free-flag update. It fans
-out to a few dozen gate enables rather than to thousands of flop enables, and
-it sits at the die centre between the two decode pipes. It does not reach
-the issue arbiter's selection or the macro address pins.
+out to a few dozen gate enables rather than to thousands of flop enables. It
+does not reach the issue arbiter's selection or the macro address pins.
+
+The accept is built once for each group of registers that it enables, five
+copies in all:
+
+* port 0's pipe, with every register that its stall and ``adv_p`` enable
+  in decode, the fetch buffer, the literal store, the issue arbiter and
+  fetch control,
+* port 1's pipe, in the same way,
+* the write-port registers and accept counts of valu0, valu1 and sfu (west),
+* those of tex, salu and exp (east),
+* the slot counters and the refusal counters' R4 enables.
+
+Every copy takes the same fit terms from R4 and the free flags, and starts
+from a priority register of its own. The five priority registers reset to
+port 0 and are loaded alike, each by the rule above from its own copy's
+accepts, so they always hold the same value and the copies agree. Separate
+registers keep synthesis from merging the copies, so no accept net spans
+the die.
 
 
 Fetch window and fills
@@ -559,6 +576,22 @@ and the pointers are held outside the clock gate of R3, so a bundle held in
 S3 by a refusal never allocates again. The flag clears when the bundle moves
 to R4.
 
+The count of free lanes and the choice of row group start from a registered
+copy of the in-use bits of the wave in S3, rather than from a select of the
+16 waves' in-use bits by the S3 wave. The copy is loaded at every edge from
+one of two candidates, each with that edge's release and allocation applied
+where they fall on its wave:
+
+* the in-use bits of the wave in S2, which enters S3 when the port advances,
+* the copy itself, when S3 keeps its bundle.
+
+``adv_p`` is the select of that final multiplexer. At every edge at which S3
+holds a valid bundle the copy equals the in-use bits of the S3 wave, which an
+assertion in the RTL checks. A copy taken from S2 alone would offer a waiting
+bundle the free lanes of another wave. A copy loaded only when a bundle
+enters S3 would miss the releases made while it waits, so that a released
+lane could not be allocated in the next cycle.
+
 Write
 -----
 
@@ -606,8 +639,7 @@ is the ``q_NAME_valid`` and ``q_NAME_data`` output register. It takes two
 writes and one pop per cycle, and each entry sits behind its own clock gate.
 A slot from R5 goes straight into the head register when the head is empty,
 or is popped in that cycle with the body empty. Write-port register 1's slot
-then goes to the body. ``q_NAME_ready`` selects only the head's next value,
-and no body write depends on it.
+then goes to the body. No write into the body depends on ``q_NAME_ready``.
 
 The occupancy counts the entries in the queue and the slots accepted into R5
 that have not yet been written. ``free1`` and ``free2`` are registered each
@@ -615,11 +647,19 @@ cycle from the occupancy after that cycle's accepts and pop. ``free1`` is 1
 when that occupancy is at most ``thr-1``, and ``free2`` when it is at most
 ``thr-2``, with ``thr`` the queue's threshold (2 to ``QUEUE_DEPTH``). A pop
 is ``q_NAME_valid && q_NAME_ready`` and counts in the cycle in which it
-happens, so a ready unit facing an empty head changes nothing. The counts and
-flags with and without the pop are computed from registers ahead of time.
-``q_NAME_ready`` arrives late, so it only selects between them, and the late
-accept count selects after it. STATUS bit ``q`` is registered with the flags and is 1
-when ``free1`` is 0.
+happens, so a ready unit facing an empty head changes nothing.
+
+A pop changes the head's valid bit, the read pointer, the body count, the
+occupancy, ``free1``, ``free2``, STATUS bit ``q`` and the enable of the
+head's clock gate. Each of these has two next values, one for a ready unit
+(a pop when ``q_NAME_valid`` is 1) and one for a unit that is not ready,
+both computed from registers with the reset folded in. The accept count
+selects first, among the occupancy and flag values with and without the pop.
+``q_NAME_ready`` arrives late, so it is only the select of the last 2:1
+multiplexer ahead of each register and of the clock-gate enable. The two
+values are kept as separate nets through synthesis, because otherwise
+``q_NAME_ready`` is merged back into the count logic. STATUS bit ``q`` is
+registered with the flags and is 1 when ``free1`` is 0.
 
 The threshold caps the occupancy, so it sets both how long a queue rides out
 its unit's stall and how fast it can run. A slot counts against the
@@ -757,8 +797,8 @@ Clocks, modes and scan
 clock                   period     setup       hold         source
                         (func)     uncert.     uncert.
 ======================  =========  =========  ===========  ==========
-``core_clk``            0.952 ns   30 ps      8 ps         west pin
-``axi_clk``             1.904 ns   55 ps      8 ps         west pin
+``core_clk``            0.869 ns   30 ps      8 ps         west pin
+``axi_clk``             1.738 ns   55 ps      8 ps         west pin
 ======================  =========  =========  ===========  ==========
 
 ``axi_clk`` is divided by two from ``core_clk`` in the core's clock
@@ -968,7 +1008,7 @@ allowed for tap cells, the core needs (12,690 + 4,013 + 130) / 0.56 =
 by 158.22 um (30,049 um2) and 55.9% utilization at the floorplan. The
 netlist at RTL freeze set the frozen outline, whose core is 190.40 um by
 158.76 um (30,229 um2), and that outline is the slot that the top
-reserves, so release 2.0 keeps it.
+reserves, so releases 2.0 and 3.0 keep it.
 
 Pins
 ----
@@ -1010,36 +1050,36 @@ flop's clock to output and any hold buffers.
      - logic and wire
    * - register to register, LVT
      - 30 + 24 + 15, clock to output 73
-     - 768 ps
+     - 689 ps
    * - register to register, RVT
      - 30 + 36 + 15, clock to output 97
-     - 732 ps
+     - 653 ps
    * - S0 select to fetch-buffer address, and literal write
      - 30 + 55 (macro setup) + 15, 73, hold buffers about 100
-     - 638 ps
+     - 559 ps
    * - S1 read, macro to R2 (also literal read to response)
      - 30 + 24 + 15, macro 240
-     - 612 ps
+     - 533 ps
    * - accept to R2 to R4 clock-gate enables
      - 30 + 50 (ICG setup) + 15, 73, gated branch about 80
-     - 667 ps
+     - 588 ps
    * - ``axi_clk`` to ``core_clk`` and back
      - 55 + 24 + 15, 73, one ``core_clk`` period
-     - 744 ps
+     - 665 ps
    * - ``axi_clk`` register to register
-     - 55 + 24 + 15, 73, 1.904 ns
-     - 1,651 ps
+     - 55 + 24 + 15, 73, 1.738 ns
+     - 1,493 ps
 
-The S1 read leaves 612 ps, of which 530 ps is given to the rotate and its
+The S1 read leaves 533 ps, of which 451 ps is given to the rotate and its
 wiring across the channel and the rest to the macro clock pin's skew against
 R2 and the macro output slew. The macros need 55 ps of hold at every corner
 (an estimate), which about four hold buffers on each input give at the fast
 corner and which costs about 100 ps at the slow one. The accept is the
 tightest path in the design. From R4 and the free flags it must settle the fit
-of six queues, the priority, and reach the R2 clock gates of both fetch-buffer
-groups about 120 um away, within 667 ps. The S0 selection depends on
-registered state only, so neither the accept nor the literal wait reaches
-the macro address pins. A trial placement at ``QUEUE_DEPTH`` 16 in which the
+of six queues and the priority, and each port's copy of it must reach the R2
+clock gates of its fetch-buffer group about 120 um away, within 588 ps. The
+S0 selection depends on registered state only, so neither the accept nor the
+literal wait reaches the macro address pins. A trial placement at ``QUEUE_DEPTH`` 16 in which the
 arbiter reselected the held wave missed by 99 ps on that path.
 
 Port budgets
@@ -1054,19 +1094,76 @@ the output delay, uncertainty and 15 ps of launch-clock derate, divided by
 ==================  ==========  ==============  ===============
 interface           delay       input left      output left
 ==================  ==========  ==============  ===============
-``ic_``             380 ps      479 ps          429 ps
-``q_*``             475 ps      389 ps          338 ps
-``lit*``            430 ps      431 ps          381 ps
-``redir_``          520 ps      346 ps          296 ps
-``s_axi_``          760 ps      1,000 ps        950 ps
+``ic_``             380 ps      400 ps          350 ps
+``q_*``             475 ps      310 ps          259 ps
+``lit*``            430 ps      352 ps          302 ps
+``redir_``          520 ps      267 ps          217 ps
+``s_axi_``          760 ps      842 ps          792 ps
 ==================  ==========  ==============  ===============
 
 The redirect inputs therefore go straight into a register, ``redir_ready`` is
-a flop, and a queue's ready input only selects between holding and advancing
-its head register and between the occupancy, ``free1``, ``free2`` and STATUS
-values computed with and without a pop. Every valid and ready output is its flop ANDed with the
-inverted synchronized reset of its domain, so that no port completes a
-transfer while the logic behind it is in reset.
+a flop, and a queue's ready input is only the select of the last 2:1
+multiplexer ahead of each register that a pop changes (see Unit queues).
+Every valid and ready output is its flop ANDed with the inverted
+synchronized reset of its domain, so that no port completes a transfer while
+the logic behind it is in reset.
+
+Release 3.0 timing changes
+--------------------------
+
+Release 3.0 runs the function of revision 2 at 0.869 ns, 83 ps (8.7%) less
+than the 0.952 ns of the earlier releases, in the outline, pins, macros and
+spare grid of release 2.0. The budgets above are at 0.869 ns. The RTL
+was changed for timing at these causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - module
+     - cause
+     - change
+   * - ``ifu_literal_store``
+     - The free-lane count and the row group choice read the S3 wave's
+       in-use bits through a 16-way select on that wave, about 280 ps of the
+       27-level path into the in-use flags.
+     - A registered copy of the S3 wave's in-use bits (Literal store,
+       Allocation).
+   * - ``ifu_unit_queue``
+     - ``q_NAME_ready`` selected ahead of the accept count and reached the
+       body count and read pointer through their load logic.
+     - The accept count selects first, and ``q_NAME_ready`` is only the
+       select of the last 2:1 multiplexer ahead of each register that a pop
+       changes (Unit queues).
+   * - ``ifu_steer``
+     - One accept net reached both pipes, all six queues and the counters.
+     - One copy of the accept for each group of registers that it enables
+       (Bundle accept).
+   * - ``ifu_fetch_ctrl``
+     - Each wave's line request waited on the request OR over all 32 waves,
+       the intake's head match on its read select, and the redirect's window
+       test on a 40-bit incrementer.
+     - Each wave forms its own request from its one-hot grant, the head
+       match compares both intake entries, and the window test compares
+       each bit against its carry.
+   * - ``ifu_fetch_ctrl``
+     - The redirect's window test read the wave's ``top`` and slot bits
+       through a 32-way select, and the fill check decoded the tag's wave
+       into about 1,800 select inputs.
+     - ``top`` and the target slot's present or pending bit are registered
+       as the redirect leaves the intake, a cycle ahead, and the fill input
+       register holds a one-hot copy of the tag's wave.
+   * - ``ifu_issue_arb``
+     - The pick read each wave's credit through a 4-bit OR on its way to the
+       macro address pins.
+     - A flop per wave holds whether the credit is nonzero, loaded with the
+       credit.
+
+Every cycle stated in Ports and Registers is unchanged, so the revision 2
+testbench passes unmodified. The RTL is frozen again for release 3.0 at
+commit b8f6577. The utilization and instance counts given in this
+specification for release 2.0 are that release's figures. Those of release
+3.0 are in the run records, section Release 3.0.
 
 IR drop
 -------
@@ -1160,5 +1257,5 @@ and their input selection, the pending redirects, the per-wave state, the
 control registers and the hold buffers need no LVT, and they alone are about
 40% of the instances, against the floor of 30% RVT (clock and hold buffers
 included, tap and filler cells counted apart). No SLVT cell is used anywhere.
-The placed design at ``QUEUE_DEPTH`` 17 is 73.3% RVT, before the clock tree
-and hold repair.
+The placed design of the depth survey at ``QUEUE_DEPTH`` 17 is 73.3% RVT,
+before the clock tree and hold repair.
