@@ -224,7 +224,9 @@ module ifu_literal_store (
     end
   end
 
-  wire [31:0] release_lane = {31'd0, read_issue && head_release} << head_ptr;
+  // the release lane is 0 unless a release read issues, so that a request entry that was
+  // never written cannot make the copy unknown in a four-state simulation
+  wire [31:0] release_lane = read_issue && head_release ? 32'd1 << head_ptr : 32'd0;
   wire [31:0] s2_release = head_wave == s2_wave ? release_lane : 32'd0;
   wire [31:0] s3_release = head_wave == alloc_wave ? release_lane : 32'd0;
   wire [31:0] s2_alloc = s2_wave == alloc_wave ? alloc_lane : 32'd0;
