@@ -5,7 +5,8 @@ Grimsby-IFU Integration
 ``grimsby_ifu`` is handed to chip integration as a hard block. It is the
 bundle fetch and slot-steering unit of one shader core, closed flat on ASAP7
 with RVT and LVT cells only at 1.05 GHz (``core_clk`` period 0.952 ns) at the
-SS corner. The routed block holds 88,180 standard cells and 12 SRAM macros.
+SS corner, and from release 3.0 at 1.15 GHz (0.869 ns), which section Release
+3.0 describes. The routed block holds 88,180 standard cells and 12 SRAM macros.
 Its ports and their protocols are specified in Ports and Registers, and its
 function in Grimsby-IFU Specification.
 
@@ -707,6 +708,62 @@ Timing arcs
   reset's buffer tree. The minimum period of ``axi_clk`` rises from 541 to
   682 ps at SS, set by the new term at the AXI read-data register, and stays
   far below the 1,904 ps period. Other arcs move by 3.5 ps at most.
+
+Release 3.0
+===========
+
+Release 3.0 is the 1.15 GHz speed grade: revision 2 (the registers of
+release 2.1) laid out anew at ``core_clk`` 0.869 ns and ``axi_clk`` 1.738 ns
+at SS, 0.63 V, 100 C, in release 2.0's outline, pin places, macro places and
+spare grid (run records, Release 3.0: the 1.15 GHz speed grade). It drops
+into the slot that the top reserves for 2.0, and the top's routing to its
+pins does not change. The sections above hold for 3.0 with the changes
+below. Its views are committed under ``views/3.0/``: the LEF abstract, the
+pin order and the spare map, each equal byte for byte to 2.0's, and the
+Liberty abstracts at SS and FF.
+
+Clocks
+  ``core_clk`` is 0.869 ns and ``axi_clk`` 1.738 ns, still divided by two in
+  the core's clock controller, edge-aligned and synchronous. Shift stays at
+  10 ns. Uncertainties, derates and the port budgets in picoseconds are
+  unchanged, so every port has 83 ps less of its cycle inside the block.
+  The clock report of the 3.0 layout gives 261.9 ps mean arrival at the
+  ``core_clk`` registers at SS and the port registers within 14.5 ps of the
+  mean (limit 43.5 ps). ``axi_clk`` arrives at 265.4 ps at SS. The memories
+  are clocked about 23 ps ahead of the registers at SS (238 to 240 ps), so
+  that hold into them is met by clock arrival more than by buffers.
+
+Registers and function
+  Revision 2, as in 2.1: INFO reads 0x02062011, and a write to DROPPED
+  clears it. Every cycle at the ports and registers is that of Ports and
+  Registers, so 3.0 is a drop-in replacement for 2.0 and 2.1. A pair of
+  refusal snapshots now spans at most 3.73 s before the count wraps.
+
+Scan
+  The RTL changes added 176 flops, so the 16 chains hold 19,141 scan flops:
+  chains 0 to 14 (``core_clk``) 1,268 or 1,269 flops each, chain 15
+  (``axi_clk``) 111. The spare flops stay on chains 0 to 14.
+
+Timing arcs
+  Against 2.0, 2,872 of 4,472 tables at SS and 2,893 at FF moved by more
+  than 1 ps at some point of the table. At the middle of the tables at SS
+  most clock-to-output arcs fell, the queue data outputs by up to 93 ps and
+  the literal and queue valid and ready outputs by up to 96 ps, and the
+  ``ic_req_addr`` outputs moved between -165 and +16 ps. The queue ready
+  inputs' setup fell by 24 to 87 ps, because each now only selects the last
+  multiplexer ahead of its registers. The ``ic_fill_tag`` inputs' setup rose
+  by up to 157 ps at SS, because the fill input stage also registers a
+  one-hot decode of the tag's wave. Hold arcs moved by -70 to +34 ps. The
+  minimum period of ``axi_clk`` is 567 ps at SS (541 in 2.0), far below the
+  1,738 ps period. The block's port budgets hold in sign-off in every mode
+  (run records, Release 3.0).
+
+Power and leakage
+  The Liberty abstracts give 1.888 mW of leakage at SS and 1.565 mW at FF,
+  against 1.879 mW and 1.564 mW for 2.0. The RVT share of the routed cells
+  is 81.3% (82.3% in 2.0). The workload power at 0.869 ns is in the README
+  and the run records. Both rest on the macros' typical-only views and are
+  estimates.
 
 Open items
 ==========

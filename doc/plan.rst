@@ -1161,7 +1161,8 @@ was changed for timing at these causes:
 
 Every cycle stated in Ports and Registers is unchanged, so the revision 2
 testbench passes unmodified. The RTL is frozen again for release 3.0 at
-commit b8f6577. The utilization and instance counts given in this
+commit 80f9691, whose last change keeps the in-use copy known in a
+four-state simulation and changes no function. The utilization and instance counts given in this
 specification for release 2.0 are that release's figures. Those of release
 3.0 are in the run records, section Release 3.0.
 

@@ -4,9 +4,26 @@ Grimsby-IFU Release Notes
 
 A release of ``grimsby_ifu`` is a commit from which ``make signoff``, in a
 fresh clone with an empty ``build/``, rebuilds the block and signs it off.
-Release 2.0 is the base-layer implementation for the next tape-out, release
+Release 3.0 is the 1.15 GHz speed grade, a new base-layer implementation of
+revision 2. Release 2.0 is the 1.05 GHz base-layer implementation, release
 2.1 its first metal-only change, and releases 1.1 and 1.0 stay signed off on
 their own commits.
+
+Release 3.0
+===========
+
+Release 3.0 runs revision 2 at ``core_clk`` 0.869 ns (1.15 GHz) and
+``axi_clk`` 1.738 ns at SS, in the outline, pins, macro places and spare
+grid of release 2.0, so its LEF abstract, pin order and spare map equal
+2.0's byte for byte. Release 2.1's two patches are merged into ``rtl/`` and
+``tb/``, and the RTL is changed for timing with every cycle of Ports and
+Registers kept (Grimsby-IFU Specification, section Release 3.0 timing
+changes). The 2.1 metal-only route (its patches, start hash, configuration,
+stage and view comparison) has left make and CI, and releases 2.0 and 2.1
+stay what commit 5a81522 builds, with their views under ``views/2.0/`` and
+``views/2.1/`` and their records in ``runs/``. The README gives the targets
+and results, run records, Release 3.0: the 1.15 GHz speed grade, the runs,
+and the integration notes, section Release 3.0, what an integrator sees.
 
 Release 2.1
 ===========
@@ -18,9 +35,104 @@ routed database of release 2.0, with 76 of its 1,360 spare cells, so the
 base layers, the pins, the clock tree and the upper power grid are 2.0's
 and the masks M1 to M7 and V1 to V6 change (run records, Release 2.1:
 DROPPED clear as a metal-only change). The RTL and bench changes are
-patches in ``eco/``, and ``rtl/`` and ``tb/`` stay revision 1. The README
-gives its targets and results, and the integration notes, section Release
-2.1, what an integrator sees.
+patches in ``eco/``, and ``rtl/`` and ``tb/`` stay revision 1. The
+integration notes, section Release 2.1, give what an integrator sees. Commit
+5a81522 builds it and its sign-off.
+
+Targets and results of 2.1
+--------------------------
+
+The table is the one that the README gave for release 2.1. Release 2.1 is
+commit 5a81522: ``make signoff`` in a fresh clone of it with an empty
+``build/`` rebuilt 2.0 and 2.1 and ended in ``SIGNOFF PASS grimsby_ifu: 29
+passed`` and ``SIGNOFF PASS grimsby_ifu_21: 30 passed``, with every project
+check and both wrap runs passing, in 77 minutes. Figures are from the 2.1
+sign-off runs of commit 772a9cf's layout unless the row names another
+source, and slack is from sign-off's own timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core_clk
+     - 0.952 ns (1.05 GHz) at SS, 0.63 V, 100 C
+     - setup slack +31.0 ps (func), +4.70 ns (shift); the change's own endpoints +92.8 ps
+     - sign-off ``slack``, ``make metal-endpoints``
+   * - hold
+     - 8 ps uncertainty, both modes
+     - hold slack +8.6 ps at FF in both modes
+     - sign-off ``slack``
+   * - uncertainty, derates, port budgets
+     - 30/55/8 ps, 5% OCV, 380/475/430/520/760 ps
+     - held by the SDC
+     - sign-off ``sdc``, ``constrained``, ``exceptions``
+   * - clock skew, port registers
+     - sign-off's 5% or 30 ps
+     - core_clk port registers within 15.5 ps of their mean at SS (limit 47.6 ps)
+     - sign-off ``clocks``
+   * - metal-only change
+     - no cell added, removed, resized or moved; base layers, pins, pin order, outline, clock tree and V7 to V9 as 2.0
+     - 0, 0, 0, 0; every frozen item unchanged; 135 nets rerouted (goal at most 139); masks M1 to M7 and V1 to V6
+     - sign-off ``frozen``, ``goals``, ``make metal-rerouted``
+   * - latency, selection to queue write
+     - at most 7 cycles
+     - 6
+     - bench ``latency``, sign-off ``goals``
+   * - burst throughput
+     - 8 slots a clock
+     - 8,000 slots per 1,000 cycles
+     - bench ``workload``, sign-off ``goals``
+   * - sustained throughput
+     - 6 slots a clock
+     - 6,000.0 on the mixed workload; 5,999.7 on the shuffled mix (not a target)
+     - bench ``workload``, sign-off ``goals``
+   * - pins
+     - every pin from the pin table
+     - pin order and LEF equal to 2.0's byte for byte
+     - ``make check-pins``, sign-off ``frozen``
+   * - spare cells
+     - about 1.5% of placed instances, every point within 20 um of a group
+     - 1,360 in 68 groups; 76 in use by revision 2
+     - ``views/2.1/grimsby_ifu_spares_used.txt``
+   * - Vt
+     - no SLVT, RVT at least 30%
+     - no SLVT instance or GDS cell; RVT 82.3% routed
+     - ``make metal-checks``
+   * - outline
+     - frozen at 192.564 x 160.92 um, goal 30,900 to 31,000 um2
+     - 30,987 um2, as 2.0
+     - sign-off ``goals``, ``frozen``
+   * - static IR drop
+     - 3% on VDD and VSS, 1.5 mW a macro
+     - 1.66% on VDD, 1.52% on VSS
+     - sign-off ``ir``
+   * - DRC, LVS, antennas
+     - no error beyond a stock block's
+     - 0 router violations, no DRC rule beyond the stock ones, LVS clean
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.5% of lines, 99.7% of branches; 29 of 30 and 20 of 20 on revision 2
+     - sign-off ``coverage``, ``mutants``
+   * - equivalence
+     - final netlist equal to RTL
+     - proved against the revised RTL
+     - sign-off ``equiv``, ``rtl``; ``make metal-equiv``
+   * - scan
+     - 16 chains, axi_clk flops apart, spare flops scanned
+     - chains and their lengths as 2.0 (15 core chains of 1,256 or 1,257, one axi_clk chain of 111), all shift
+     - ``make metal-checks``
+   * - power
+     - not a target
+     - 101.8 mW on the workload at 0.952 ns, 65.0 mW of it in the macros (estimate)
+     - sign-off ``power``
+   * - CI time
+     - aim of 30 minutes
+     - 24 min 9 s for commit 772a9cf (run records, CI time)
+     - ``.ci/run``
 
 Release 2.0
 ===========

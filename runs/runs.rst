@@ -3,11 +3,13 @@ Runs
 ====
 
 Each row is one layout run of the full design at the specification's clock
-(0.952 ns), timed at the SS corner with 5% OCV and the specification's
+(0.952 ns up to release 2.1, 0.869 ns from release 3.0), timed at the SS corner with 5% OCV and the specification's
 uncertainty, hold at the FF corner. Slack is in ps from the flow's own
 reports (placement parasitics before routing, extracted ones after it), area
 in um2 of standard cells and macros, and instances exclude tap and fill
-cells. Overflow counts global-route edges short of tracks. A record of each
+cells. Overflow counts global-route edges short of tracks; for release 3.0
+it gives the tracks over the adjusted capacity at the first global route and
+after repair. A record of each
 run that decided something is in the file named in the last column.
 
 .. list-table::
@@ -349,3 +351,99 @@ run that decided something is in the file named in the last column.
      - 18,253
      - 88,679
      - release_2.1.rst
+   * - 3.0 first placement, revision 2 unchanged
+     - e17c643
+     - 17
+     - placement
+     - -43.0
+     - -7,469.5
+     - not run
+     - not run
+     - not run
+     - 18,087
+     - not counted
+     - release_3.0.rst
+   * - 3.0 revision 2 unchanged, whole flow
+     - e17c643
+     - 17
+     - GDS, sign-off slack
+     - -5.7 (sign-off -1.8)
+     - -92.1
+     - +10.0
+     - 35 / 15
+     - 0
+     - 18,662
+     - 89,606
+     - release_3.0.rst
+   * - overflow attempt 1: router capacities in placement
+     - e17c643 with the setting
+     - 17
+     - detailed route
+     - -22.5 (route stage)
+     - -4,574.4
+     - +10.5
+     - 58 / 58
+     - 0
+     - 18,565
+     - 88,353
+     - release_3.0.rst
+   * - overflow attempt 2: density cap over unit spreads
+     - e17c643 with the blockages
+     - 17
+     - global route, stopped
+     - -25.9 (route stage)
+     - -5,139.3
+     - +5.8
+     - 315 / 243
+     - not run
+     - not counted
+     - not counted
+     - release_3.0.rst
+   * - overflow attempt 3: less held back on M4 and M6
+     - e17c643 with the setting
+     - 17
+     - detailed route
+     - -19.1 (route stage)
+     - -3,646.3
+     - +10.6
+     - 11 / 15
+     - 0
+     - 18,561
+     - 88,296
+     - release_3.0.rst
+   * - 3.0 RTL, memories one level above the leaf
+     - b8f6577
+     - 17
+     - GDS
+     - +8.9
+     - 0.0
+     - +8.7
+     - 123 / 65
+     - 0
+     - 18,473
+     - 87,649
+     - release_3.0.rst
+   * - 3.0 RTL, memories two levels above the leaf
+     - 3c59dce
+     - 17
+     - GDS, whole sign-off
+     - +18.1 (sign-off +29.1)
+     - 0.0
+     - +8.5 (sign-off +8.4)
+     - 121 / 87
+     - 0
+     - 18,566
+     - 89,579
+     - release_3.0.rst
+   * - overflow attempt 4: crossbar gates padded
+     - c770877
+     - 17
+     - GDS
+     - +9.2
+     - 0.0
+     - +8.3
+     - 70 / 33
+     - 0
+     - 18,433
+     - 88,032
+     - release_3.0.rst
