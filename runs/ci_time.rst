@@ -346,3 +346,27 @@ after it (261 s) set the time. The flow's CPUs are free from about 560 s,
 so moving the early sign-off there would take about four minutes off; the
 run meets the aim of 30 minutes, and the schedule stays as it is. The
 metal-only stage with its GDS and picture took 36 s.
+
+Release 3.0 steps
+=================
+
+The 2.1 metal-only stage, its gate, equivalence and frozen check, and the
+revision 2 function sign-off of the patched copy left CI, since revision 2
+is now the source; the DROPPED wrap run now reads ``tb/``. A fresh clone of
+commit 0968a82 ran ``bash .ci/run`` with an empty HOME::
+
+  function         passed          0     1073
+  place            passed          0       45
+  early            passed       1073      276
+  flow             passed         46      119
+  eco              passed        165       36
+  routed-layers    passed        219      106
+  wall time: 1349 s
+  failed steps: none
+  21 passed, 0 failed
+
+From about 480 s on, a release build and sign-off ran beside it on CPUs 0
+to 7, which the flow lane had left by 345 s, so no CI step shared a CPU with
+it, though the function and early sign-offs shared memory with it. The function sign-off on four CPUs sets the time, and
+the run meets the aim of 30 minutes. Its final DEF (md5 f9f5589a) equals the
+release layout's.

@@ -44,7 +44,7 @@ with their tables, are in the release notes (`doc/release_notes.rst`).
 | equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | scan | 16 chains, axi_clk flops apart, spare flops scanned | 15 core chains of 1,268 or 1,269 flops, one axi_clk chain of 111, all shift | `make scan-sim` |
 | power | not a target | 110.3 mW on the workload at 0.869 ns (101.8 mW for 2.0 at 0.952 ns); leakage 1.888 mW at SS (estimates) | sign-off `power`, Liberty abstract |
-| CI time | aim of 30 minutes | see runs/ci_time.rst | `.ci/run` |
+| CI time | aim of 30 minutes | 22 min 29 s for commit 0968a82, 21 steps passed (run records, CI time) | `.ci/run` |
 
 ## Open
 
