@@ -132,6 +132,13 @@ setup, routed (flow)             +8.9            +18.1
 hold, routed (flow)              +8.7            +8.5
 ===============================  ==============  ==============
 
+The plan also puts the registers that capture the queue ready inputs on
+tree leaves chosen for their hold. That was not done: after the change to
+the queues the ready inputs had 38 ps or more of setup slack at placement,
+and on the release layout a single hold buffer sits on a ready input's path
+within the repair's 40 ps guard (below). These registers stay on the leaves
+that the tree builder gives them, and this part of review row H3 stays open.
+
 Global-route overflow
 =====================
 
@@ -267,7 +274,7 @@ The one on a ready input sits on ``q_salu_ready``'s branch to the head
 register's clock-gate enable, the branch that needs the hold delay, and the
 other ready inputs have no hold buffer on a path within the guard.
 
-The memories are clocked 238 to 240 ps at SS against 261.9 ps for the
+The layout picture is runs/layout_3.0.png. The memories are clocked 238 to 240 ps at SS against 261.9 ps for the
 registers' mean, and the port registers stand within 14.5 ps of the mean at
 SS and 9.3 ps at FF (``make clock-report``).
 

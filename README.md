@@ -58,6 +58,10 @@ with their tables, are in the release notes (`doc/release_notes.rst`).
 * The flow's own routed setup figure is -16.2 ps, on `scan_en` into queue
   entry clock gates, which only the flow's functional session times; it is
   listed in `signoff/pending`.
+* Hold on the memory inputs is met mostly by clock arrival (64 hold buffers
+  feed memory pins, against 540 on the unchanged RTL), but the registers that
+  capture the queue ready inputs were not moved to chosen tree leaves; one
+  hold buffer sits on a ready path within the 40 ps setup guard (+27.6 ps).
 * Two mutants survive in logic that 3.0 added (the in-use copy's release
   term and the held-bit select of the redirect's window test). The revision
   2 bench is locked, so their tests wait for its next revision.
