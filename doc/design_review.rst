@@ -612,8 +612,13 @@ budgets recomputed at 0.869 ns. The plan was fixed before the work was filed.
        within the next stage's slack. It is timed on the first placed trial
        at 0.869 ns, and a report names every hold buffer left on a path
        within 40 ps of setup.
-     - The hold buffer report of the routed layout (``make hold-buffers``).
-       Sign-off hold at FF and setup at SS (run records, Release 3.0)
+     - The hold buffer report of the routed layout (``make hold-buffers``):
+       64 hold buffers feed macro pins, against 540 with the memories one
+       level above the leaf, and 23 sit on paths within 40 ps of setup, all
+       from input ports, one of them on ``q_salu_ready``. The ready-capturing
+       registers were left on the tree builder's leaves, which stays open.
+       Sign-off hold +5.8 ps at FF and setup +18.5 ps at SS (run records,
+       Release 3.0)
    * - H4
      - The plan let the utilization rise to 58 to 60% and said that LVT
        adds area. The floorplan check passes 54% to 58%, so the 56.3% of
