@@ -613,8 +613,8 @@ budgets recomputed at 0.869 ns. The plan was fixed before the work was filed.
        at 0.869 ns, and a report names every hold buffer left on a path
        within 40 ps of setup.
      - The hold buffer report of the routed layout (``make hold-buffers``):
-       64 hold buffers feed macro pins, against 540 with the memories one
-       level above the leaf, and 23 sit on paths within 40 ps of setup, all
+       64 hold buffers feed macro pins, against 540 on the unchanged RTL
+       with the memories one level above the leaf, and 23 sit on paths within 40 ps of setup, all
        from input ports, one of them on ``q_salu_ready``. The ready-capturing
        registers were left on the tree builder's leaves, which stays open.
        Sign-off hold +5.8 ps at FF and setup +18.5 ps at SS (run records,
