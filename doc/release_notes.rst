@@ -12,7 +12,8 @@ their own commits.
 Release 3.0
 ===========
 
-Release 3.0 runs revision 2 at ``core_clk`` 0.869 ns (1.15 GHz) and
+Release 3.0 is commit 8333995, signed off by ``make signoff`` in a fresh
+clone (run records, Release sign-off). It runs revision 2 at ``core_clk`` 0.869 ns (1.15 GHz) and
 ``axi_clk`` 1.738 ns at SS, in the outline, pins, macro places and spare
 grid of release 2.0, so its LEF abstract, pin order and spare map equal
 2.0's byte for byte. Release 2.1's two patches are merged into ``rtl/`` and

@@ -353,7 +353,8 @@ next revision, and both stand as open items.
 What was not run
 ================
 
-``make signoff`` from a fresh clone of the release commit was not run for
-3.0; the sign-off above ran on a layout that a clean build in a separate
-checkout of the same commits made, and CI's run is in runs/ci_time.rst.
-No flat chip timing with the block was run.
+``make signoff`` in a fresh clone of commit 8333995 rebuilt the same layout
+byte for byte and signed it off (run records, Release sign-off), and CI's run
+is in runs/ci_time.rst. No flat chip timing with the block was run, and the
+ready-capturing registers' leaves and the two surviving mutants stay open as
+above.

@@ -447,3 +447,15 @@ run that decided something is in the file named in the last column.
      - 18,433
      - 88,032
      - release_3.0.rst
+   * - release 3.0 layout
+     - 8333995
+     - 17
+     - GDS, whole sign-off, release run
+     - -16.2 on scan_en only (sign-off +18.5)
+     - -41.6
+     - +9.3 (sign-off +5.8)
+     - 69 / 54
+     - 0
+     - 18,389
+     - 85,712
+     - release_3.0.rst

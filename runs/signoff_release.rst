@@ -200,3 +200,28 @@ those just built. ``make checks``, ``make wrap``, ``make metal-checks`` and
 ``make metal-wrap`` passed. The lock check is not applicable in a clone
 outside the working tree, which has no locked copy beside it; it passes in
 the working tree and in CI's function sign-off runs there.
+
+Release 3.0
+===========
+
+Release 3.0 is commit 8333995: revision 2 at 0.869 ns in the outline, pins
+and spare grid of 2.0 (run records, Release 3.0: the 1.15 GHz speed grade).
+Its figures had been recorded in runs/signoff.csv from a build of the same
+layout in a separate checkout. ``make signoff`` in a fresh clone of 8333995
+with an empty ``build/`` rebuilt the layout and its views, ran the sign-off,
+the checks and both wrap runs, and ended with exit status 0 after 45 minutes
+15 seconds::
+
+  SIGNOFF PASS grimsby_ifu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  PASS equiv (21 s): equiv: build/grimsby_ifu/6_final.v equals the RTL
+  PASS scan-sim (1 s): scan shift: all 16 chains pass
+  PASS check-pins (0 s): PASS pins: 1118 pins in 14 spans stand as the pin table places them
+  PASS check-spares (10 s): spare map: 6_final.def matches
+
+The final DEF equalled the recorded build's byte for byte (md5 f9f5589a...),
+and the five committed 3.0 views equalled those just built; ``rebuilt``
+holds the LEF, pin order and spare map to 2.0's. The figures were setup
++18.5 ps at SS, hold +5.8 ps at FF, IR drop 1.78% on VDD and 1.63% on VSS,
+power 110.3 mW, mutants 29 of 30 and 19 of 20, coverage 99.5% of lines and
+99.7% of branches. The lock check is not applicable in a clone outside the
+working tree; it passes in the working tree.

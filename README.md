@@ -14,15 +14,17 @@ pins and spare grid of release 2.0. `QUEUE_DEPTH` is 17.
 
 ## Targets and results
 
-Release 3.0 is not yet declared: its layout signs off, but `make signoff` has
-not yet been run in a fresh clone of one commit. The figures below come from
-the whole sign-off run of the layout that make builds from commit 80f9691 and
-the later documentation commits (final DEF md5 f9f5589a), which ended in
-`SIGNOFF PASS grimsby_ifu: 28 passed` (lock passes in the working tree and
-is not applicable in a separate checkout), and from the project's checks and
-reports on the same layout (run records, Release 3.0: the 1.15 GHz speed
-grade). Slack is from sign-off's own timer. Releases 2.1, 2.0, 1.1 and 1.0,
-with their tables, are in the release notes (`doc/release_notes.rst`).
+Release 3.0 is commit 8333995: `make signoff` in a fresh clone of it with an
+empty `build/` rebuilt the layout and its views and ended in `SIGNOFF PASS
+grimsby_ifu: 29 passed` (lock not applicable outside the working tree, where
+it passes), with every project check and both wrap runs passing, in 45
+minutes (run records, Release sign-off). Its final DEF (md5 f9f5589a) equals
+the layout whose sign-off run recorded the figures below, and later commits
+change only records and documents. Other figures come from the project's
+checks and reports on the same layout (run records, Release 3.0: the 1.15
+GHz speed grade). Slack is from sign-off's own timer. Releases 2.1, 2.0, 1.1
+and 1.0, with their tables, are in the release notes
+(`doc/release_notes.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -48,8 +50,6 @@ with their tables, are in the release notes (`doc/release_notes.rst`).
 
 ## Open
 
-* `make signoff` has not been run in a fresh clone for 3.0, so the release
-  is not declared.
 * Global routing still overflows before detailed routing: 69 tracks at the
   first global route and 54 after repair, nearly all horizontal over the
   steering crossbar. Three attempts failed and the fourth, padding the
