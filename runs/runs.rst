@@ -373,7 +373,7 @@ run that decided something is in the file named in the last column.
      - 35 / 15
      - 0
      - 18,662
-     - 89,606
+     - 93,606
      - release_3.0.rst
    * - overflow attempt 1: router capacities in placement
      - e17c643 with the setting
@@ -385,7 +385,7 @@ run that decided something is in the file named in the last column.
      - 58 / 58
      - 0
      - 18,565
-     - 88,353
+     - 92,410
      - release_3.0.rst
    * - overflow attempt 2: density cap over unit spreads
      - e17c643 with the blockages
@@ -409,7 +409,7 @@ run that decided something is in the file named in the last column.
      - 11 / 15
      - 0
      - 18,561
-     - 88,296
+     - 92,343
      - release_3.0.rst
    * - 3.0 RTL, memories one level above the leaf
      - b8f6577
@@ -421,7 +421,7 @@ run that decided something is in the file named in the last column.
      - 123 / 65
      - 0
      - 18,473
-     - 87,649
+     - 91,326
      - release_3.0.rst
    * - 3.0 RTL, memories two levels above the leaf
      - 3c59dce
@@ -433,7 +433,7 @@ run that decided something is in the file named in the last column.
      - 121 / 87
      - 0
      - 18,566
-     - 89,579
+     - 93,089
      - release_3.0.rst
    * - overflow attempt 4: crossbar gates padded
      - c770877
@@ -445,7 +445,7 @@ run that decided something is in the file named in the last column.
      - 70 / 33
      - 0
      - 18,433
-     - 88,032
+     - 91,665
      - release_3.0.rst
    * - release 3.0 layout
      - 8333995
@@ -457,5 +457,5 @@ run that decided something is in the file named in the last column.
      - 69 / 54
      - 0
      - 18,389
-     - 85,712
+     - 89,888
      - release_3.0.rst
