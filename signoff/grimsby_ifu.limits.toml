@@ -102,3 +102,12 @@ max = 7
 figure = "die_area_um2"
 min = 30900
 max = 31000
+
+# power and area recovery of the 1.15 GHz grade: 5% and 1.9% below release 3.0 (110.35 mW, 14,275.6 um2)
+[[goal]]
+figure = "power_mw"
+max = 104.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14000
