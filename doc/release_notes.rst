@@ -26,6 +26,101 @@ stay what commit 5a81522 builds, with their views under ``views/2.0/`` and
 and results, run records, Release 3.0: the 1.15 GHz speed grade, the runs,
 and the integration notes, section Release 3.0, what an integrator sees.
 
+Targets and results of 3.0
+--------------------------
+
+The table is the one that the README gave for release 3.0. Release 3.0 is
+commit 8333995: ``make signoff`` in a fresh clone of it with an empty
+``build/`` rebuilt the layout and its views and ended in ``SIGNOFF PASS
+grimsby_ifu: 29 passed``, with every project check and both wrap runs
+passing, in 45 minutes. Figures are from that run's layout (final DEF md5
+f9f5589a) unless the row names another source, and slack is from
+sign-off's own timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - core_clk
+     - 0.869 ns (1.15 GHz) at SS, 0.63 V, 100 C
+     - setup slack +18.5 ps (func), +4.69 ns (shift)
+     - sign-off ``slack``
+   * - axi_clk
+     - 1.738 ns, divided from core_clk, edge-aligned
+     - timed with core_clk, minimum period 567 ps at SS
+     - sign-off ``slack``, Liberty abstract
+   * - hold
+     - 8 ps uncertainty, both modes
+     - hold slack +5.8 ps at FF in both modes
+     - sign-off ``slack``
+   * - uncertainty, derates, port budgets
+     - 30/55/8 ps, 5% OCV, 380/475/430/520/760 ps
+     - held by the SDC
+     - sign-off ``sdc``, ``constrained``, ``exceptions``
+   * - clock skew, port registers
+     - sign-off's 5% or 30 ps
+     - core_clk port registers within 20.3 ps of their mean at SS (limit 43.5 ps)
+     - sign-off ``clocks``
+   * - latency, selection to queue write
+     - at most 7 cycles
+     - 6
+     - bench ``latency``, sign-off ``goals``
+   * - burst throughput
+     - 8 slots a clock
+     - 8,000 slots per 1,000 cycles
+     - bench ``workload``, sign-off ``goals``
+   * - sustained throughput
+     - 6 slots a clock
+     - 6,000.0 on the mixed workload; 5,999.7 on the shuffled mix (not a target)
+     - bench ``workload``, sign-off ``goals``
+   * - drop-in for 2.0
+     - outline, pins, macro places and spare grid of 2.0
+     - LEF, pin order and spare map equal 2.0's byte for byte; 68 spare groups, none used
+     - sign-off ``rebuilt``, ``make check-pins``, ``make check-spares``
+   * - Vt
+     - no SLVT, RVT at least 30%
+     - no SLVT instance or GDS cell; RVT 81.0% placed, 82.7% after the tree, 81.3% routed
+     - ``make vt-all``
+   * - outline
+     - 192.564 x 160.92 um, goal 30,900 to 31,000 um2
+     - 30,987 um2, as 2.0
+     - sign-off ``goals``
+   * - starting utilization
+     - floorplan check 56 +/- 2%
+     - 56.3% without spares, 56.9% with them
+     - ``make check-floorplan``
+   * - static IR drop
+     - 3% on VDD and VSS, 1.5 mW a macro
+     - 1.78% on VDD, 1.63% on VSS (estimate)
+     - sign-off ``ir``
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 router violations, no DRC rule beyond the stock ones, LVS clean
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.5% of lines, 99.7% of branches; 29 of 30 and 19 of 20
+     - sign-off ``coverage``, ``mutants``
+   * - equivalence
+     - final netlist equal to RTL
+     - proved
+     - sign-off ``equiv``, ``rtl``; ``make equiv``
+   * - scan
+     - 16 chains, axi_clk flops apart, spare flops scanned
+     - 15 core chains of 1,268 or 1,269 flops, one axi_clk chain of 111, all shift
+     - ``make scan-sim``
+   * - power
+     - not a target
+     - 110.3 mW on the workload at 0.869 ns (101.8 mW for 2.0 at 0.952 ns); leakage 1.888 mW at SS (estimates)
+     - sign-off ``power``, Liberty abstract
+   * - CI time
+     - aim of 30 minutes
+     - 22 min 29 s for commit 0968a82, 21 steps passed (run records, CI time)
+     - ``.ci/run``
+
 Release 2.1
 ===========
 
