@@ -310,6 +310,7 @@ module grimsby_ifu #(
     .clk        (core_clk),
     .rst        (core_rst),
     .scan_en    (scan_en),
+    .wave_ready (wave_ready_0),
     .sel_valid  (sel_valid_0),
     .sel_wave   (sel_wave_0),
     .sel_onehot (sel_onehot_0),
@@ -338,6 +339,7 @@ module grimsby_ifu #(
     .clk        (core_clk),
     .rst        (core_rst),
     .scan_en    (scan_en),
+    .wave_ready (wave_ready_1),
     .sel_valid  (sel_valid_1),
     .sel_wave   (sel_wave_1),
     .sel_onehot (sel_onehot_1),
@@ -499,6 +501,7 @@ module grimsby_ifu #(
   ifu_literal_store u_literal_store0 (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .alloc_valid     (alloc_valid_0),
     .alloc_wave      (alloc_wave_0),
     .alloc_count     (alloc_count_0),
@@ -525,6 +528,7 @@ module grimsby_ifu #(
   ifu_literal_store u_literal_store1 (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .alloc_valid     (alloc_valid_1),
     .alloc_wave      (alloc_wave_1),
     .alloc_count     (alloc_count_1),

@@ -3,6 +3,7 @@ module ifu_fetch_buffer (
   input rst,
   input scan_en,
 
+  input [15:0] wave_ready,
   input sel_valid,
   input [3:0] sel_wave,
   input [15:0] sel_onehot,
@@ -63,21 +64,34 @@ module ifu_fetch_buffer (
   end
 
   // macros, fill write wins over the read
+  // the clock gates open on any ready wave rather than on the pick, which settles too late
+  // for a gate's enable. the macros hold no reset state, so the gates leave rst out
   wire [255:0] read_words;
   wire macro_enable = fill_we | sel_valid;
+  wire macro_clock_enable = fill_we | (|wave_ready);
   genvar m;
   generate
     for (m = 0; m < 4; m = m + 1) begin : g_macro
       wire [6:0] row = fill_we ? fill_row : {sel_wave, sel_slots[3*m+2:3*m]};
+      wire macro_clk;
+
+      ifu_clock_gate u_sram_gate (
+        .clk(clk),
+        .enable(macro_clock_enable),
+        .test_enable(scan_en),
+        .gated_clk(macro_clk)
+      );
 
       ifu_sram_sp u_sram (
-        .clk(clk),
+        .clk(macro_clk),
         .ce(macro_enable),
         .we(fill_we),
         .addr(row),
         .wdata(fill_data[64*m+63:64*m]),
         .rdata(read_words[64*m+63:64*m])
       );
+
+      clock_check: assert property (@(posedge clk) disable iff (rst) macro_enable |-> macro_clock_enable);
     end
   endgenerate
 

@@ -1,6 +1,7 @@
 module ifu_literal_store (
   input  wire         clk,
   input  wire         rst,
+  input  wire         scan_en,
 
   input  wire         alloc_valid,
   input  wire [3:0]   alloc_wave,
@@ -34,7 +35,7 @@ module ifu_literal_store (
   // in-use bits, 32 per wave
   // wave_in_use is a registered copy of the word of alloc_wave, so that the
   // lane count and the group choice start from a flop
-  reg  [511:0] in_use;
+  wire [511:0] in_use;
   reg  [31:0]  wave_in_use;
 
   // row group choice
@@ -194,28 +195,7 @@ module ifu_literal_store (
     end
   end
 
-  // in-use update, allocation sets and a release read clears
-  always @(posedge clk) begin
-    if (rst) begin
-      in_use <= 512'd0;
-    end else begin
-      if (read_issue && head_release) begin
-        in_use[{head_wave, head_ptr}] <= 1'b0;
-      end
-      if (alloc_valid && alloc_ok) begin
-        for (l = 0; l < 4; l = l + 1) begin
-          if (lane_taken[l]) begin
-            in_use[{alloc_wave, group, l[1:0]}] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  // in-use copy for the next S3 wave
-  // both candidates take this edge's release and allocation before the advance
-  // selects one, so that a lane released while a bundle waits in S3 can be
-  // allocated in the next cycle
+  // lanes set and cleared at this edge, on the S3 wave and the request's wave
   reg  [31:0] alloc_lane;
 
   always @* begin
@@ -226,7 +206,49 @@ module ifu_literal_store (
 
   // the release lane is 0 unless a release read issues, so that a request entry that was
   // never written cannot make the copy unknown in a four-state simulation
-  wire [31:0] release_lane = read_issue && head_release ? 32'd1 << head_ptr : 32'd0;
+  wire        release_read = read_issue && head_release;
+  wire [31:0] release_lane = release_read ? 32'd1 << head_ptr : 32'd0;
+
+  // in-use update, allocation sets and a release read clears
+  // each wave's bits sit behind a clock gate of their own. its enable leaves out alloc_ok,
+  // which comes from the lane count too late for a gate, so a wave waiting for lanes keeps
+  // its gate open
+  genvar v;
+  generate
+    for (v = 0; v < 16; v = v + 1) begin : g_wave
+      localparam [3:0] WAVE = v;
+
+      wire        flag_clock_enable = rst || (alloc_valid && alloc_wave == WAVE) || (release_read && head_wave == WAVE);
+      wire [31:0] wave_alloc = alloc_wave == WAVE ? alloc_lane : 32'd0;
+      wire [31:0] wave_release = head_wave == WAVE ? release_lane : 32'd0;
+      wire        flag_clk;
+      reg  [31:0] flags;
+
+      ifu_clock_gate u_flag_gate (
+        .clk        (clk),
+        .enable     (flag_clock_enable),
+        .test_enable(scan_en),
+        .gated_clk  (flag_clk)
+      );
+
+      always @(posedge flag_clk) begin
+        if (rst) begin
+          flags <= 32'd0;
+        end else begin
+          flags <= (flags & ~wave_release) | wave_alloc;
+        end
+      end
+
+      assign in_use[32*v +: 32] = flags;
+
+      flag_clock_check: assert property (@(posedge clk) disable iff (rst) (wave_alloc | wave_release) != 32'd0 |-> flag_clock_enable);
+    end
+  endgenerate
+
+  // in-use copy for the next S3 wave
+  // both candidates take this edge's release and allocation before the advance
+  // selects one, so that a lane released while a bundle waits in S3 can be
+  // allocated in the next cycle
   wire [31:0] s2_release = head_wave == s2_wave ? release_lane : 32'd0;
   wire [31:0] s3_release = head_wave == alloc_wave ? release_lane : 32'd0;
   wire [31:0] s2_alloc = s2_wave == alloc_wave ? alloc_lane : 32'd0;
@@ -247,30 +269,71 @@ module ifu_literal_store (
   assert property (@(posedge clk) disable iff (rst) s3_valid |-> wave_in_use == in_use[32*alloc_wave +: 32]);
 
   // macros
+  // read and write clocks are gated apart. both enables come from registers through a few
+  // gates, so each gate opens on exactly its port's enable, and no macro needs rst
+  wire [1:0]  macro_read = {read_issue && head_ptr[1], read_issue && !head_ptr[1]};
+  wire [1:0]  read_clock_enable = macro_read;
+  wire [1:0]  write_clock_enable = macro_write;
   wire [63:0] read_data0;
   wire [63:0] read_data1;
+  wire [1:0]  read_clk;
+  wire [1:0]  write_clk;
+
+  ifu_clock_gate u_read_gate0 (
+    .clk        (clk),
+    .enable     (read_clock_enable[0]),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk[0])
+  );
+
+  ifu_clock_gate u_write_gate0 (
+    .clk        (clk),
+    .enable     (write_clock_enable[0]),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk[0])
+  );
 
   ifu_sram_2clk u_macro0 (
-    .clk         (clk),
-    .read_enable (read_issue && !head_ptr[1]),
+    .read_clk    (read_clk[0]),
+    .read_enable (macro_read[0]),
     .read_addr   (read_row),
     .read_data   (read_data0),
+    .write_clk   (write_clk[0]),
     .write_enable(macro_write[0]),
     .write_addr  (write_row),
     .write_data  ({lane_data[1], lane_data[0]}),
     .write_mask  (mask0)
   );
 
+  ifu_clock_gate u_read_gate1 (
+    .clk        (clk),
+    .enable     (read_clock_enable[1]),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk[1])
+  );
+
+  ifu_clock_gate u_write_gate1 (
+    .clk        (clk),
+    .enable     (write_clock_enable[1]),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk[1])
+  );
+
   ifu_sram_2clk u_macro1 (
-    .clk         (clk),
-    .read_enable (read_issue && head_ptr[1]),
+    .read_clk    (read_clk[1]),
+    .read_enable (macro_read[1]),
     .read_addr   (read_row),
     .read_data   (read_data1),
+    .write_clk   (write_clk[1]),
     .write_enable(macro_write[1]),
     .write_addr  (write_row),
     .write_data  ({lane_data[3], lane_data[2]}),
     .write_mask  (mask1)
   );
+
+  // gate enables cover the macro enables
+  read_clock_check: assert property (@(posedge clk) disable iff (rst) macro_read != 2'd0 |-> (macro_read & ~read_clock_enable) == 2'd0);
+  write_clock_check: assert property (@(posedge clk) disable iff (rst) macro_write != 2'd0 |-> (macro_write & ~write_clock_enable) == 2'd0);
 
   // response side: output register plus a two-entry ring
   // the ring takes every read result, also one that goes straight on to the
