@@ -73,3 +73,20 @@ dropped-wrap-bad:
 	$(DROPPED_WRAP_SIM) +dropped_design_only > $(BUILD_DIR)/sim/dropped_wrap_bad.log 2>&1 || true
 	grep -q '^BENCH FAIL: dropped' $(BUILD_DIR)/sim/dropped_wrap_bad.log
 
+
+# the fetch buffer's memory clock gates opened without the fill term, in a copy of the RTL,
+# must trip the RTL's gate check at the first fill of the latency case
+CLOCK_GATE_BAD = $(BUILD_DIR)/sim/clock_gate_bad
+
+.PHONY: clock-gate-bad
+
+clock-gate-bad:
+	mkdir -p $(CLOCK_GATE_BAD)
+	sed 's/^\( *wire macro_clock_enable = \)fill_we | (|wave_ready);/\1|wave_ready;/' rtl/ifu_fetch_buffer.v \
+	  > $(CLOCK_GATE_BAD)/ifu_fetch_buffer.v
+	! cmp -s rtl/ifu_fetch_buffer.v $(CLOCK_GATE_BAD)/ifu_fetch_buffer.v
+	! $(SIM) --threads 4 $(STDCELL_MODELS) models/*.v $(filter-out rtl/ifu_fetch_buffer.v,$(RTL_FILES)) \
+	  $(CLOCK_GATE_BAD)/ifu_fetch_buffer.v tb/ifu_ref_model.sv tb/grimsby_ifu_tb.sv --top grimsby_ifu_tb --seed 1 \
+	  +test=latency +period_ns=$(CORE_PERIOD_NS) > $(CLOCK_GATE_BAD)/latency.log 2>&1
+	grep -A1 'concurrent assertion failed' $(CLOCK_GATE_BAD)/latency.log \
+	  | grep 'Scope: grimsby_ifu_tb.dut.u_fetch_buffer[01].g_macro\[[0-3]\].clock_check'
