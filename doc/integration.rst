@@ -301,9 +301,9 @@ valid bits that have one. When the raw reset is first sampled low at edge
 ``k``, the logic is in reset at every edge from ``k+2`` to ``j+1``, where
 ``j`` is the first edge that samples it high again.
 
-The reset is ORed into every clock-gate enable, and every valid bit of the
-six pipeline stages, the queues, the literal store and the request and fill
-registers resets directly. One edge in reset therefore clears the whole
+The reset is ORed into every register clock-gate enable, and every valid
+bit of the six pipeline stages, the queues, the literal store and the request
+and fill registers resets directly. One edge in reset therefore clears the whole
 pipeline at once, and its depth adds nothing to the time a reset must be
 held. The raw reset must stay low for at least two cycles of its own clock,
 with that clock running, so that one edge samples it cleanly wherever its

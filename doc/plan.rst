@@ -723,8 +723,9 @@ literal store  ``fakeregfile_128x64``,  2         row ``{wave, ptr[4:2]}``,
 =============  =======================  ========  ==========================
 
 Per port, the fetch buffer holds 16 waves x 8 lines x 256 bits (32 Kbit) and
-the literal store 16 waves x 32 x 32 bits (16 Kbit). Both clocks of the
-literal macros are ``core_clk``.
+the literal store 16 waves x 32 x 32 bits (16 Kbit). Every macro clock pin,
+the read and write clocks of the literal macros included, takes ``core_clk``
+through a clock gate of its own (Memory clocks below).
 
 The fetch-buffer macros are single port. When ``fill_we`` is 1 the four macros
 write the fill's row, the S0 read of that cycle is lost (R1 valid 0) and the
@@ -747,6 +748,53 @@ Timing from the views is an estimate. Each view gives 218 ps from clock to
 output and 50 ps of setup and of hold on every input, and sign-off derates
 instances with only a typical view by 10%, giving 240 ps, 55 ps and 55 ps.
 
+Memory clocks
+-------------
+
+The macro views charge the same energy on every edge of a clock pin, whether
+or not the macro is accessed, so each macro clock pin is gated off in the
+cycles in which it cannot be used. Each gate is an ``ifu_clock_gate`` placed
+in the hierarchy beside the macro's wrapper, and its output drives that one
+clock pin. The enable of a gate is a superset of the macro enable it serves
+and settles from registers early in the cycle. The macro enables are driven
+as before, so no access is added or lost, and the cycles in Ports and
+Registers are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - gate (port ``P``, macro ``m`` or ``K``)
+     - clock pin
+     - enable
+   * - ``u_fetch_bufferP.g_macro[m].u_sram_gate``
+     - ``clk``
+     - ``fill_we`` of the port, or any of the port's 16 waves ready
+   * - ``u_literal_storeP.u_read_gateK``
+     - ``rclk``
+     - a read of macro ``K`` issues (its ``ren_in``)
+   * - ``u_literal_storeP.u_write_gateK``
+     - ``wclk``
+     - a write of macro ``K`` (its ``wen_in``)
+
+The fetch-buffer chip enable is ``fill_we`` or a selection, and the selection
+settles too late for a gate, whose enable must arrive about 105 ps before a
+register input would (the gate's setup and its clock one tree level early).
+Any ready wave is known from the wave state registers and differs from a
+selection only in a cycle in which the port's one ready wave is the wave just
+selected, which then waits in R1. The literal store decides its reads and
+writes from registers a cycle ahead (Literal store, Read and release), so
+its gates open on exactly ``ren_in`` and ``wen_in``, and the read and write
+clock of a macro are separate nets. Assertions in the RTL check at every edge
+that each gate is enabled whenever its macro enable is 1.
+
+The memory clock gates leave out ``rst``. A macro holds no state that a reset
+sets, and since each gate's enable covers its macro enable at every edge,
+reset or not, an access is never left without its clock edge. In ``shift``
+mode ``scan_en`` opens every memory clock gate. Each gate stands one clock
+tree level above its macro's own clock buffer, so that the macros keep their
+clock arrival (238 to 240 ps at SS), on which the hold of their inputs rests.
+
 
 Resets
 ======
@@ -758,8 +806,9 @@ timed like any other path. Its output is the active-high synchronous reset
 ``rst`` of that domain. The two synchronizers are the only logic off the scan
 chains. No ASAP7 scan flop has an asynchronous reset, so the logic resets
 synchronously. Datapath registers qualified by a valid bit have no reset.
-``rst`` is ORed into every clock-gate enable, so it reaches gated registers
-and clears a held pipe.
+``rst`` is ORed into the enable of every register clock gate, so it reaches
+gated registers and clears a held pipe. The memory clock gates need no
+``rst`` (Memories, Memory clocks).
 
 A raw reset must stay low for at least two cycles of its clock. The cycle
 timing at the ports is given in Ports and Registers, section Resets.
@@ -822,6 +871,53 @@ global placement. Every clock gate takes ``scan_en`` on its test enable, so
 all registers shift in ``shift`` mode. The only timing exceptions are on the
 raw reset inputs, which are bounded into the first synchronizer flop with no
 hold check because they are asynchronous.
+
+Clock gates
+-----------
+
+Register groups that load together sit behind ``ifu_clock_gate`` instances,
+each an ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. A gated
+register keeps its value through its clock, so it needs no hold multiplexer.
+The memory clock gates are listed under Memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - registers
+     - gates
+     - enable, each ORed with ``rst``
+   * - fetch-buffer R1
+     - one a port
+     - a selection
+   * - fetch-buffer R2
+     - one a port
+     - R1 valid and the port advances
+   * - decode R3
+     - one a port
+     - the port advances
+   * - decode R4
+     - one a port
+     - no stall
+   * - queue entries
+     - one an entry
+     - either write lands in the entry
+   * - queue head
+     - one a queue
+     - the head loads, selected by ``q_NAME_ready``
+   * - literal in-use bits
+     - 16 a port, one for each wave's 32 bits
+     - the S3 wave needs literals and has none allocated, or a release read
+       issues, on that wave
+
+An in-use gate opens for the S3 wave before the lane fit is known, because
+the fit comes from the lane count too late for a gate. A wave waiting for
+lanes therefore keeps its gate open, and its bits reload unchanged. The
+bits' inputs come from registers inside the block and from ``rst``, and no
+port input reaches them in one cycle, so taking away their hold
+multiplexers removes no delay from an input path's hold. The request FIFO
+entries, which capture ``litN_req_*`` straight from the pins, are clocked
+every cycle for that reason.
 
 
 Floorplan

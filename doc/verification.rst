@@ -601,6 +601,11 @@ Each of the project's own checks was seen to fail on a bad input once.
        design only
      - ``BENCH FAIL: stalls``, SNAP_REFUSED0 reads 00000013 where 00000053
        is expected
+   * - memory clock gate assertions (every simulation of the RTL)
+     - ``make clock-gate-bad``: the fill term taken off the fetch-buffer
+       gates' enable in a copy of the RTL, in the ``latency`` run
+     - the assertion ``clock_check`` fails in ``u_fetch_buffer0.g_macro[0]``
+       to ``[3]`` at the first fill
    * - ``make vt-all``
      - a small design with two SLVT cells, and one with all logic in LVT;
        a GDS holding one SLVT cell, an empty GDS and a missing file
