@@ -10,7 +10,8 @@ include flow/overflow.mk
 
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: all check-floorplan check-floorplan-bad check-spares check-spares-bad vt-mix gate-place gate-route early signoff-function signoff clean ready-paths path-groups hold-buffers
+.PHONY: all check-floorplan check-floorplan-bad check-spares check-spares-bad vt-mix gate-place gate-route early signoff-function signoff clean ready-paths path-groups hold-buffers \
+  hold-buffers-bad
 
 all: gds picture
 
@@ -73,6 +74,18 @@ HOLD_STAGE ?= 6_final
 hold-buffers:
 	test -s $(BUILD_DIR)/$(HOLD_STAGE).def
 	HOLD_STAGE=$(HOLD_STAGE) HOLD_REPORT=$(BUILD_DIR)/reports/$(HOLD_STAGE)_hold_buffers.rpt \
+	  $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+
+# the first hold buffer's output taken off its net must fail
+HOLD_BAD = $(BUILD_DIR)/checks/hold_bad
+
+hold-buffers-bad:
+	@mkdir -p $(HOLD_BAD)
+	@name=$$(grep -m 1 -oE '^ *- hold[0-9]+ ' $(BUILD_DIR)/$(HOLD_STAGE).def | awk '{print $$2}'); \
+	  test -n "$$name" && sed "s/ ( $$name Y )//" $(BUILD_DIR)/$(HOLD_STAGE).def > $(HOLD_BAD)/cut.def
+	@! cmp -s $(BUILD_DIR)/$(HOLD_STAGE).def $(HOLD_BAD)/cut.def
+	@$(CHECK) hold-buffers-bad $(HOLD_BAD)/check.log --status 1 --expect "drives nothing" -- \
+	  env HOLD_STAGE=$(HOLD_STAGE) HOLD_DESIGN=$(HOLD_BAD)/cut.def HOLD_REPORT=$(HOLD_BAD)/hold_buffers.rpt \
 	  $(CHECK_OPENROAD) scripts/hold_buffers.tcl
 
 # sign-off
