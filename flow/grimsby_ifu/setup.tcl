@@ -137,5 +137,5 @@ set scan_enable_port scan_en
 
 # routing
 set route_adjustment 0.25
-set route_threads 8
+set route_threads $num_threads
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
