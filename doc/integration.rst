@@ -368,8 +368,8 @@ Full scan uses 16 chains, chain ``n`` from ``scan_in[n]`` to
 ``core_clk`` flops. Shift mode runs both clocks at 10 ns (100 MHz) with
 ``scan_en`` at 1. ``scan_en`` is also the test enable of every clock gate, so
 every register shifts, and it must be 0 in functional mode. In the routed
-layout's final report it drives 18,809 pins through a tree of 1,993 buffers
-and inverters in 15 levels.
+layout it drives 19,251 pins through a tree of 632 buffers in 7 levels, with
+at most 32 pins on a buffer.
 
 ======  ==========  ======  =========
 chain   clock       flops   inverting

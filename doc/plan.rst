@@ -814,6 +814,13 @@ There are two modes:
 * ``func``, with both clocks at their functional periods and ``scan_en`` 0,
 * ``shift``, with both clocks at 10 ns (100 MHz) and ``scan_en`` 1.
 
+The layout flow times both modes from placement on. Its functional mode holds
+``scan_en`` at 0, as sign-off does. Its shift mode leaves ``scan_en`` free, so
+that hold into the scan enables is repaired and the gated registers stay
+clocked, because the timer passes no clock edge through a gate whose test
+enable is held at 1. ``scan_en`` is buffered by place, at most 32 pins to a
+buffer, and held to the transition limit in the shift mode, not by timing.
+
 Full scan uses SDFH flops on 16 chains, ``scan_in[15:0]`` to
 ``scan_out[15:0]``. Chain 15 holds the ``axi_clk`` flops and chains 0 to 14
 the ``core_clk`` flops, balanced. The RTL leaves ``scan_in`` unread and ties

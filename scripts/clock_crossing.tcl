@@ -20,7 +20,6 @@ if {[catch {
   read_corner $timing_corner $::env(CROSSING_DESIGN) $::env(CROSSING_SPEF)
 
   # functional mode as sign-off times it, with scan_en held low
-  set scan_en_free 0
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]

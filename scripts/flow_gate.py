@@ -10,6 +10,8 @@ CHECKS = {
     "place": [("place_setup_slack", r"^wns max (-?[0-9.]+)", "setup slack at SS after placement, ps")],
     "route": [("route_setup_slack", r"^setup at slow: WNS (-?[0-9.]+) ps", "setup slack at SS after routing, ps"),
               ("route_hold_slack", r"^hold at fast: WNS (-?[0-9.]+) ps", "hold slack at FF after routing, ps"),
+              ("route_shift_hold_slack", r"^shift mode, hold at fast: WNS (-?[0-9.]+) ps",
+               "hold slack at FF in the shift mode after routing, ps"),
               ("route_drc", r"^router violations: (\d+)", "router DRC violations")],
 }
 

@@ -48,8 +48,7 @@ set dont_use {
 }
 
 set sdc_file constraints/grimsby_ifu_func.sdc
-# shift paths are repaired in the same session as the functional ones
-set scan_en_free 1
+set shift_sdc_file constraints/grimsby_ifu_shift.sdc
 
 # floorplan
 set utilization 0.56
@@ -112,6 +111,10 @@ set place_density 0.62
 set padded_registers {u_steer.wr_data*}
 set padded_levels 3
 set padded_sites 1
+# scan enable tree, grouped by place
+set scan_enable_port scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
 
 set num_threads $::env(NUM_THREADS)
 
@@ -133,7 +136,6 @@ set hold_margin 10
 # that feeds both a register next to it and a deep path would otherwise get its buffers at
 # the port, ahead of the fan-out, where they slow the deep branch as well.
 set hold_setup_guard 40
-set scan_enable_port scan_en
 
 # routing
 set route_adjustment 0.25

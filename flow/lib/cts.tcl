@@ -13,6 +13,7 @@ source $::env(FLOW_ROOT)/scan_reorder.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+load_shift_mode
 estimate_parasitics -placement
 
 # repair at both corners

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 6_route
+load_shift_mode
 prepare_timing
 set_wire_rc -clock -layer $clock_wire_layer
 source $::env(FLOW_ROOT)/lib/report.tcl
@@ -14,7 +15,9 @@ foreach corner {slow fast} {
   write_spef $build/6_route_$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_route_$corner.spef
+  foreach scene [list $corner shift_$corner] {
+    read_spef -corner $scene $build/6_route_$corner.spef
+  }
 }
 report_stage 7_eco_input
 
@@ -138,7 +141,9 @@ foreach corner {slow fast} {
   write_spef $build/7_eco_$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_eco_$corner.spef
+  foreach scene [list $corner shift_$corner] {
+    read_spef -corner $scene $build/7_eco_$corner.spef
+  }
 }
 report_stage 7_eco
 set file [open $reports/7_eco_summary.rpt a]

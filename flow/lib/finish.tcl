@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 6_route
+load_shift_mode
 prepare_timing
 source $::env(FLOW_ROOT)/lib/report.tcl
 
@@ -25,7 +26,9 @@ foreach corner {slow fast} {
   write_spef $build/6_final_$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final_$corner.spef
+  foreach scene [list $corner shift_$corner] {
+    read_spef -corner $scene $build/6_final_$corner.spef
+  }
 }
 
 report_stage 6_final

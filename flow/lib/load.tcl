@@ -25,11 +25,39 @@ if {[info exists ::env(CORNERS)]} {
 proc load_stage {name} {
   global build sdc_file signal_layers clock_layers
   read_db $build/$name.odb
+  set_mode func
   read_sdc $sdc_file
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# shift mode beside the functional one, a scene for each functional corner
+# scan_en is free in this mode, so that repair buffers its tree and pads hold into the scan
+# enables while the functional mode holds it at 0
+proc load_shift_mode {} {
+  global shift_sdc_file liberty_files fast_liberty_files
+  set corners [lmap scene [get_scenes -modes func] {get_full_name $scene}]
+  if {$corners eq "default"} {
+    define_scene slow -mode func -liberty $liberty_files
+    set corners slow
+  }
+  set_mode shift
+  set ::scan_en_free 1
+  read_sdc $shift_sdc_file
+  unset ::scan_en_free
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  foreach corner $corners {
+    if {$corner eq "fast"} {
+      define_scene shift_$corner -mode shift -liberty $fast_liberty_files
+    } else {
+      define_scene shift_$corner -mode shift -liberty $liberty_files
+    }
+  }
+  set_mode func
 }
 
 source $::env(FLOW_ROOT)/lib/spare_map.tcl

@@ -41,6 +41,8 @@ foreach pattern $padded_registers {
 set_placement_padding -instances $padded -left $padded_sites -right $padded_sites
 puts "placement: [llength $padded] gates ahead of $padded_registers padded by $padded_sites sites a side"
 
+# scan_en is buffered by place after global placement, so the placer's repair leaves it alone
+set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains
@@ -62,9 +64,71 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# scan enable tree
+# The functional mode holds scan_en at 0, so neither its repair nor its timing buffers the
+# net. The enable pins are split by place into groups of at most the fanout limit, each group
+# behind a buffer at its centre, level by level up to a single buffer at the port. The shift
+# mode's repair then holds the tree to the transition limit, and the buffers are kept from
+# later repairs, whose area recovery would merge them past the fanout limit.
+proc split_by_place {items limit} {
+  set count [llength $items]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set cut [expr {$count * ($groups / 2) / $groups}]
+  concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_by_place [lrange $sorted $cut end] $limit]
+}
+
+unset_dont_touch [get_nets $scan_enable_port]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set loads [get_pins -of_objects [get_nets $scan_enable_port] -filter "direction == input"]
+set levels 0
+set buffers 0
+while {[llength $loads] > 1} {
+  set items {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend items [list $pin $x $y]
+  }
+  set next {}
+  foreach group [split_by_place $items $scan_enable_fanout] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+    set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list $x $y] -buffer_name scan_enable -net_name scan_enable]
+    lappend next [get_pins -of_objects $buffer -filter "direction == input"]
+    incr buffers
+  }
+  set loads $next
+  incr levels
+}
+puts "placement: $scan_enable_port tree of $buffers buffers in $levels levels, fanout at most $scan_enable_fanout"
+
+load_shift_mode
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+set tree {}
+set pending [list [[ord::get_db_block] findNet $scan_enable_port]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend tree $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [lmap inst $tree {sta::db_inst_to_sta $inst}]
 repair_timing -setup
 detailed_placement
 check_placement

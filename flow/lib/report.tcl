@@ -133,6 +133,10 @@ proc report_stage {stage} {
   lappend summary [format "hold at slow: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
   lassign [corner_slack fast max] worst total count
   lappend summary [format "setup at fast: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
+  lassign [corner_slack shift_slow max] worst total count
+  lappend summary [format "shift mode, setup at slow: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
+  lassign [corner_slack shift_fast min] worst total count
+  lappend summary [format "shift mode, hold at fast: WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
   foreach corner {slow fast} {
     foreach clock {core_clk axi_clk} {
       lappend summary [format "%s mean insertion at %s: %.1f ps" $clock $corner \
@@ -158,6 +162,8 @@ proc report_stage {stage} {
     report_clock_skew -hold -scenes $corner >> $reports/${stage}_skew_$corner.rpt
     report_clock_latency -scenes $corner > $reports/${stage}_latency_$corner.rpt
   }
+  report_checks -path_delay min -scenes shift_fast -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} > $reports/${stage}_shift_hold_fast.rpt
   set file [open $reports/${stage}_memory_clocks.rpt w]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

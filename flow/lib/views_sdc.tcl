@@ -3,9 +3,6 @@ source $::env(FLOW_ROOT)/lib/load.tcl
 set mode $::env(VIEWS_MODE)
 
 # each mode's constraints as sign-off reads them
-# the flow leaves scan_en free so that shift paths get hold repair, and the hand-off holds
-# it as the mode sets it
-set scan_en_free 0
 set sdc_file constraints/${design}_$mode.sdc
 load_stage 6_final
 write_sdc $::env(VIEWS_DIR)/${design}_$mode.sdc
