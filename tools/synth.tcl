@@ -40,8 +40,6 @@ set_design_rules -same_polarity
 
 read_rtl -top $::env(DESIGN) -parameter QUEUE_DEPTH=$::env(QUEUE_DEPTH) {*}$::env(RTL_FILES)
 
-# scan_en stays a timed input, as in the layout
-set scan_en_free 1
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # clock gates as instantiated, also those held open
