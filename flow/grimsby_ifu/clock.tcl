@@ -49,22 +49,61 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# memory clock pins off the tree
-# the tree builder would put the memories on a branch of their own, clocked well ahead of the
-# registers that they talk to, so they are left out and joined to the register tree afterwards
-set memory_clock_pins {}
+# memory clock gates off the tree
+# Every memory clock pin sits behind a clock gate of its own. The tree builder would put the
+# gates on a branch of their own, clocked well ahead of the registers that the memories talk
+# to, so they are left out and joined to the register tree afterwards.
+set memory_gates {}
 foreach clock {core_clk axi_clk} {
   set root [clock_port_net $clock]
   foreach iterm [$root getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend memory_clock_pins [list $iterm $clock]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      error "memory [$inst getName] is clocked from $clock with no clock gate"
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+
+    # buffers that placement's repair put on a gated net go, since the gate moves beside its
+    # memory and drives a clock buffer of its own there
+    set again 1
+    while {$again} {
+      set again 0
+      foreach load [$gated getITerms] {
+        set buffer [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        set out [[$buffer findITerm Y] getNet]
+        foreach term [$out getITerms] {
+          if {[$term isInputSignal]} {
+            $term disconnect
+            $term connect $gated
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+        set again 1
+        break
+      }
+    }
+    set pins {}
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+        lappend pins $load
+      }
+    }
+    if {[llength $pins]} {
+      lappend memory_gates [list $inst $clock $pins]
     }
   }
 }
-foreach entry $memory_clock_pins {
-  [lindex $entry 0] disconnect
+if {[llength $memory_gates] == 0} {
+  error "no clock gate drives a memory clock pin"
 }
-puts "memory clock pins detached: [llength $memory_clock_pins]"
+foreach entry $memory_gates {
+  [[lindex $entry 0] findITerm CLK] disconnect
+}
+puts "memory clock gates detached: [llength $memory_gates]"
 
 # tree
 # clock wires are priced as M5 wires, where the platform's estimate is over twice M5's resistance
@@ -75,10 +114,11 @@ if {[info exists ::env(CTS_ARGS)]} {
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
-# memories onto the register tree
-# a memory clock pin loads about as much as a whole leaf of registers, so each memory gets a
-# buffer of its own beside its pins, driven from a level above the nearest register leaf.
-# The memories' inputs need 50 to 55 ps of hold, so the memories are clocked earlier than the
+# memory gates onto the register tree
+# A memory clock pin loads about as much as a whole leaf of registers, so each gate is placed
+# beside its memory's pins and drives a buffer of its own there. The gate hangs one level
+# above where that buffer would hang, since the gate takes about a tree level's delay. The
+# memories' inputs need 50 to 55 ps of hold, so the memories are clocked earlier than the
 # registers that drive them, which meets hold there by clock arrival and not by buffers on
 # the address paths. The read side gains the same time.
 proc input_net {net} {
@@ -94,13 +134,11 @@ proc input_net {net} {
   return NULL
 }
 
-set memory_pins [dict create]
-foreach entry $memory_clock_pins {
-  lassign $entry iterm clock
-  dict lappend memory_pins [[$iterm getInst] getName] $entry
-}
-dict for {memory entries} $memory_pins {
-  lassign [lindex $entries 0] iterm clock
+set gate_levels [expr {$memory_clock_levels + 1}]
+foreach entry $memory_gates {
+  lassign $entry gate clock pins
+  set iterm [lindex $pins 0]
+  set memory [[$iterm getInst] getName]
   lassign [pin_location $iterm] x y
   set best ""
   set best_distance inf
@@ -116,29 +154,27 @@ dict for {memory entries} $memory_pins {
     error "no register leaf of $clock for $memory"
   }
   set parent $best
-  for {set level 0} {$level < $memory_clock_levels} {incr level} {
+  for {set level 0} {$level < $gate_levels} {incr level} {
     set above [input_net $parent]
     if {$above eq "NULL"} {
-      error "the leaf [$best getName] has fewer than $memory_clock_levels levels above it"
+      error "the leaf [$best getName] has fewer than $gate_levels levels above it"
     }
     set parent $above
   }
-  set pins {}
-  foreach entry $entries {
-    set iterm [lindex $entry 0]
-    $iterm connect $parent
-    lappend pins [get_pins "$memory/[[$iterm getMTerm] getName]"]
-  }
+  [$gate findITerm CLK] connect $parent
   set box [[$iterm getInst] getBBox]
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
     set buffer_x [expr {([$box xMin] - $memory_buffer_gap * $dbu) / double($dbu)}]
+    set gate_x [expr {$buffer_x - $memory_buffer_gap}]
   } else {
     set buffer_x [expr {([$box xMax] + $memory_buffer_gap * $dbu) / double($dbu)}]
+    set gate_x [expr {$buffer_x + $memory_buffer_gap}]
   }
-  insert_buffer -buffer_cell $clock_memory_buffer -load_pins $pins \
+  insert_buffer -buffer_cell $clock_memory_buffer -load_pins [lmap pin $pins {sta::db_to_sta_pin $pin}] \
     -location [list $buffer_x [expr {$y / double($dbu)}]] -buffer_name clkbuf_memory -net_name clknet_memory
-  puts [format "memory %s on %s, %d levels above the leaf %s" $memory [$parent getName] $memory_clock_levels \
-    [$best getName]]
+  $gate setLocation [expr {round($gate_x * $dbu)}] $y
+  puts [format "memory %s %s: gate %s on %s, %d levels above the leaf %s" $memory \
+    [join [lmap pin $pins {[$pin getMTerm] getName}] ,] [$gate getName] [$parent getName] $gate_levels [$best getName]]
 }
 
 # axi_clk root padded to core_clk

@@ -124,7 +124,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_memory_buffer BUFx12f_ASAP7_75t_L
 set memory_buffer_gap 2.0
-# tree levels between a memory's clock buffer and the nearest register leaf
+# tree levels between a memory's clock buffer and the nearest register leaf; the memory's
+# clock gate hangs one level higher
 set memory_clock_levels 2
 set clock_wire_layer M5
 set setup_margin 0

@@ -24,6 +24,44 @@ proc corner_slack {corner delay} {
   list $worst $total $count
 }
 
+# worst slack of some pins in one scene
+proc pin_slack {pins delay scene} {
+  with_output_to_variable text [list report_checks -to $pins -path_delay $delay -scenes $scene \
+    -format end -group_path_count 1000 -endpoint_path_count 1 -no_line_splits]
+  set worst inf
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# clock gate ahead of a memory clock pin, through buffers
+proc memory_clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
 # instances by kind
 # clock buffers are the buffers and inverters reached from a clock port through buffers,
 # inverters and clock gates
@@ -164,19 +202,31 @@ proc report_stage {stage} {
   }
   report_checks -path_delay min -scenes shift_fast -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} > $reports/${stage}_shift_hold_fast.rpt
+  # memory clock arrival, hold on the memory inputs at fast, and setup into the enable of the
+  # clock gate ahead of each memory clock pin at slow
   set file [open $reports/${stage}_memory_clocks.rpt w]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set inputs {}
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {[sta::is_clock $pin]} {
-        foreach corner {slow fast} {
-          with_output_to_variable text [list report_arrival -scene $corner $pin]
-          puts $file "[get_full_name $pin] $corner $text"
-        }
+      set pin [sta::db_to_sta_pin $iterm]
+      if {![sta::is_clock $pin]} {
+        lappend inputs $pin
+        continue
+      }
+      foreach corner {slow fast} {
+        with_output_to_variable text [list report_arrival -scene $corner $pin]
+        puts $file "[get_full_name $pin] $corner $text"
+      }
+      set gate [memory_clock_gate $iterm]
+      if {$gate ne "NULL"} {
+        set enable [sta::db_to_sta_pin [$gate findITerm ENA]]
+        puts $file [format "%s gate %s, setup at slow into its enable: %.1f ps" [get_full_name $pin] \
+          [$gate getName] [lindex [pin_slack $enable max slow] 0]]
       }
     }
+    puts $file [format "%s inputs, hold at fast: %.1f ps" [$inst getName] [lindex [pin_slack $inputs min fast] 0]]
   }
   close $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
