@@ -59,7 +59,8 @@ gds: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/$(DESIGN).png
 eco: $(BUILD_DIR)/7_eco.odb
 
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(FLOW_DIR)/clock.tcl flow/scan_reorder.tcl \
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/port_clocks.tcl \
+  flow/scan_reorder.tcl \
   $(LATE_LIB) $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/5_cts.log flow/lib/cts.tcl
 

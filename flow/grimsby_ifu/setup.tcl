@@ -137,6 +137,16 @@ set hold_margin 10
 # that feeds both a register next to it and a deep path would otherwise get its buffers at
 # the port, ahead of the fan-out, where they slow the deep branch as well.
 set hold_setup_guard 40
+# registers that capture these inputs may hang on a clock buffer of their own from the net
+# above their leaf, at most 20 ps earlier at SS, where setup keeps the margin, the pin stays
+# within the window around the registers' mean arrival (8 ps inside sign-off's 43.45 ps) and
+# the leaf's pins gain at least 3 ps at FF on average
+set early_ports {redir_pc* ic_fill_* ic_req_ready q_*_ready}
+set early_clock_buffer BUFx12f_ASAP7_75t_L
+set early_limit 20.0
+set early_setup_margin 10.0
+set early_window 35.0
+set early_least_gain 3.0
 
 # routing
 set route_adjustment 0.25

@@ -15,6 +15,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 load_shift_mode
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/port_clocks.tcl
 
 # repair at both corners
 repair_design
