@@ -459,3 +459,63 @@ run that decided something is in the file named in the last column.
      - 18,389
      - 89,888
      - release_3.0.rst
+   * - 3.1 flow: scan_en held at 0 in func, shift mode
+     - b5360b9
+     - 17
+     - GDS, sign-off timing
+     - +12.2 (sign-off +25.4)
+     - 0.0
+     - +9.7 (sign-off +9.8)
+     - 49 / 22
+     - 0
+     - 18,275
+     - 88,641
+     - flow_3.1.rst
+   * - 3.1 memory clock gates, gates where placement put them
+     - 8a6587b less the gate move
+     - 17
+     - GDS
+     - +1.6
+     - 0.0
+     - +8.4
+     - 116 / 77
+     - 0
+     - not kept
+     - 90,940
+     - flow_3.1.rst
+   * - 3.1 memory clock gates beside their memories
+     - 8a6587b
+     - 17
+     - GDS, sign-off timing
+     - +9.3 (sign-off +21.3)
+     - 0.0
+     - +8.5 (sign-off +8.0)
+     - 118 / 73
+     - 0
+     - 18,274
+     - 88,910
+     - flow_3.1.rst
+   * - 3.1 port registers early, one buffer a leaf, every leaf
+     - dbd3831 less its kept rule
+     - 17
+     - GDS
+     - +21.2
+     - 0.0
+     - +7.4
+     - not kept
+     - 0
+     - not kept
+     - 88,910
+     - flow_3.1.rst
+   * - 3.1 port registers clocked early
+     - dbd3831
+     - 17
+     - GDS, sign-off timing
+     - +13.1 (sign-off +26.1)
+     - 0.0
+     - +8.5 (sign-off +8.0)
+     - 138 / 85
+     - 0
+     - 18,267
+     - 88,829
+     - flow_3.1.rst
