@@ -197,6 +197,7 @@ module grimsby_ifu #(
   ifu_fetch_ctrl u_fetch_ctrl (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .ic_req_valid   (ic_req_valid_q),
     .ic_req_addr    (ic_req_addr),
     .ic_req_tag     (ic_req_tag),
@@ -703,6 +704,7 @@ module grimsby_ifu #(
     .axi_rst       (axi_rst),
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready_q),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -5,6 +5,7 @@ module ifu_csr #(
   input  wire         axi_rst,
   input  wire         core_clk,
   input  wire         core_rst,
+  input  wire         scan_en,
 
   input  wire         s_axi_awvalid,
   output reg          s_axi_awready,
@@ -167,19 +168,32 @@ module ifu_csr #(
   always @(posedge axi_clk) begin
     if (axi_rst) begin
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= 32'd0;
-      s_axi_rresp <= RESP_OKAY;
     end else if (read_response | read_skip) begin
       s_axi_rvalid <= 1'b1;
-      if (read_abort | ack_error) begin
-        s_axi_rdata <= 32'd0;
-        s_axi_rresp <= RESP_SLVERR;
-      end else begin
-        s_axi_rdata <= response_data;
-        s_axi_rresp <= RESP_OKAY;
-      end
     end else if (r_done) begin
       s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  wire read_clk;
+
+  ifu_clock_gate u_read_gate (
+    .clk        (axi_clk),
+    .enable     (read_response | read_skip | axi_rst),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    if (axi_rst) begin
+      s_axi_rdata <= 32'd0;
+      s_axi_rresp <= RESP_OKAY;
+    end else if (read_abort | ack_error) begin
+      s_axi_rdata <= 32'd0;
+      s_axi_rresp <= RESP_SLVERR;
+    end else begin
+      s_axi_rdata <= response_data;
+      s_axi_rresp <= RESP_OKAY;
     end
   end
 
@@ -191,13 +205,12 @@ module ifu_csr #(
   wire        write_start = start & req_write & aligned;
   wire [31:0] strobe_mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
 
-  reg  [127:0] weight_reg;
+  wire [127:0] weight_reg;
   reg  [29:0]  thresh_reg;
   reg  [31:0]  fault_reg;
   reg  [15:0]  dropped_count;
   reg  [11:0]  acc_count_q;
-  reg  [191:0] slot_count;
-  reg  [191:0] snap_slots;
+  wire [191:0] snap_slots;
   reg  [31:0]  cycle_count;
   reg  [31:0]  snap_cycles;
   wire [31:0]  snap_refused0;
@@ -262,22 +275,48 @@ module ifu_csr #(
     end else if (start) begin
       ack <= 1'b1;
       ack_error <= access_error;
-      ack_data <= read_value;
     end
   end
 
-  // weights
+  // read data, taken as an access starts
+  wire ack_clk;
+
+  ifu_clock_gate u_ack_gate (
+    .clk        (core_clk),
+    .enable     (start | core_rst),
+    .test_enable(scan_en),
+    .gated_clk  (ack_clk)
+  );
+
+  always @(posedge ack_clk) begin
+    ack_data <= read_value;
+  end
+
+  // weights, one gate for each byte lane of each word
   genvar index;
   generate
-    for (index = 0; index < 4; index = index + 1) begin : g_weight
-      localparam [9:0] WORD = 10'h004 + index;
+    for (index = 0; index < 16; index = index + 1) begin : g_weight
+      localparam [9:0] WORD = 10'h004 + index / 4;
+      localparam LANE = index % 4;
 
-      always @(posedge core_clk) begin
+      reg  [7:0] weight_byte;
+      wire       weight_clk;
+
+      ifu_clock_gate u_gate (
+        .clk        (core_clk),
+        .enable     ((write_start & (word == WORD) & w_strb[LANE]) | core_rst),
+        .test_enable(scan_en),
+        .gated_clk  (weight_clk)
+      );
+
+      always @(posedge weight_clk) begin
         if (core_rst)
-          weight_reg[32*index+31:32*index] <= 32'h11111111;
-        else if (write_start & (word == WORD))
-          weight_reg[32*index+31:32*index] <= (weight_reg[32*index+31:32*index] & ~strobe_mask) | (w_data & strobe_mask);
+          weight_byte <= 8'h11;
+        else
+          weight_byte <= w_data[8*LANE+7:8*LANE];
       end
+
+      assign weight_reg[8*index+7:8*index] = weight_byte;
     end
   endgenerate
 
@@ -285,11 +324,21 @@ module ifu_csr #(
   wire [4:0] thresh_value = (w_data[4:0] < THRESH_MIN) ? THRESH_MIN :
                             (w_data[4:0] > THRESH_MAX) ? THRESH_MAX : w_data[4:0];
 
+  // one gate opens on every write, and each field still holds through its own select
+  wire thresh_clk;
+
+  ifu_clock_gate u_thresh_gate (
+    .clk        (core_clk),
+    .enable     (write_start | core_rst),
+    .test_enable(scan_en),
+    .gated_clk  (thresh_clk)
+  );
+
   generate
     for (index = 0; index < 6; index = index + 1) begin : g_thresh
       localparam [9:0] WORD = 10'h008 + index;
 
-      always @(posedge core_clk) begin
+      always @(posedge thresh_clk) begin
         if (core_rst)
           thresh_reg[5*index+4:5*index] <= THRESH_MAX;
         else if (write_start & w_strb[0] & (word == WORD))
@@ -311,8 +360,16 @@ module ifu_csr #(
   // dropped fills, cleared by any write to DROPPED
   // the decode takes the write address register, not the read mux
   wire dropped_clear = write_start & (aw_addr[11:2] == 10'h012);
+  wire dropped_clk;
 
-  always @(posedge core_clk) begin
+  ifu_clock_gate u_dropped_gate (
+    .clk        (core_clk),
+    .enable     (dropped_clear | fill_dropped | core_rst),
+    .test_enable(scan_en),
+    .gated_clk  (dropped_clk)
+  );
+
+  always @(posedge dropped_clk) begin
     if (core_rst)
       dropped_count <= 16'd0;
     else if (dropped_clear)
@@ -331,21 +388,44 @@ module ifu_csr #(
       acc_count_q <= acc_count;
   end
 
+  // each counter and each snapshot copy behind a gate of its own
   generate
     for (index = 0; index < 6; index = index + 1) begin : g_slots
-      always @(posedge core_clk) begin
+      wire [1:0]  accepted = acc_count_q[2*index+1:2*index];
+      reg  [31:0] count;
+      reg  [31:0] snap_count;
+      wire        count_clk;
+      wire        snap_clk;
+
+      ifu_clock_gate u_count_gate (
+        .clk        (core_clk),
+        .enable     ((|accepted) | core_rst),
+        .test_enable(scan_en),
+        .gated_clk  (count_clk)
+      );
+
+      ifu_clock_gate u_snap_gate (
+        .clk        (core_clk),
+        .enable     (snapshot | core_rst),
+        .test_enable(scan_en),
+        .gated_clk  (snap_clk)
+      );
+
+      always @(posedge count_clk) begin
         if (core_rst)
-          slot_count[32*index+31:32*index] <= 32'd0;
+          count <= 32'd0;
         else
-          slot_count[32*index+31:32*index] <= slot_count[32*index+31:32*index] + {30'd0, acc_count_q[2*index+1:2*index]};
+          count <= count + {30'd0, accepted};
       end
 
-      always @(posedge core_clk) begin
+      always @(posedge snap_clk) begin
         if (core_rst)
-          snap_slots[32*index+31:32*index] <= 32'd0;
-        else if (snapshot)
-          snap_slots[32*index+31:32*index] <= slot_count[32*index+31:32*index];
+          snap_count <= 32'd0;
+        else
+          snap_count <= count;
       end
+
+      assign snap_slots[32*index+31:32*index] = snap_count;
     end
   endgenerate
 
@@ -356,16 +436,26 @@ module ifu_csr #(
       cycle_count <= cycle_count + 32'd1;
   end
 
-  always @(posedge core_clk) begin
+  wire snap_cycles_clk;
+
+  ifu_clock_gate u_snap_cycles_gate (
+    .clk        (core_clk),
+    .enable     (snapshot | core_rst),
+    .test_enable(scan_en),
+    .gated_clk  (snap_cycles_clk)
+  );
+
+  always @(posedge snap_cycles_clk) begin
     if (core_rst)
       snap_cycles <= 32'd0;
-    else if (snapshot)
+    else
       snap_cycles <= cycle_count;
   end
 
   ifu_refusal_count u_refusal (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .r4_load0      (r4_load0),
     .r4_load1      (r4_load1),
     .snapshot      (snapshot),

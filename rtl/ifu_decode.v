@@ -288,7 +288,17 @@ module ifu_decode #(
     end
   end
 
-  always @(posedge clk) begin
+  // alloc_ok settles too late for a gate enable, so the gate opens on every request
+  wire held_clk;
+
+  ifu_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (alloc_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always @(posedge held_clk) begin
     if (alloc_valid && alloc_ok) begin
       held_ptr <= alloc_ptr;
     end

@@ -1,6 +1,7 @@
 module ifu_fetch_ctrl (
   input clk,
   input rst,
+  input scan_en,
 
   output reg ic_req_valid,
   output reg [42:0] ic_req_addr,
@@ -36,7 +37,7 @@ module ifu_fetch_ctrl (
   output reg fill_we_0,
   output reg fill_we_1,
   output [6:0] fill_row,
-  output reg [255:0] fill_data,
+  output [255:0] fill_data,
 
   input adv_0,
   input r1_valid_0,
@@ -161,17 +162,33 @@ module ifu_fetch_ctrl (
   wire redirect_pop = head_valid & ~redirect_busy[head_wave];
   wire [1:0] intake_count_next = intake_count + {1'b0, redirect_push} - {1'b0, redirect_pop};
 
-  always @(posedge clk) begin
-    if (redir_ready & ~intake_write) begin
-      intake_wave_0 <= redir_wave;
-      intake_pc_0 <= redir_pc;
-      intake_kind_0 <= redir_kind;
-    end
-    if (redir_ready & intake_write) begin
-      intake_wave_1 <= redir_wave;
-      intake_pc_1 <= redir_pc;
-      intake_kind_1 <= redir_kind;
-    end
+  wire intake_clk_0;
+  wire intake_clk_1;
+
+  ifu_clock_gate u_intake_gate_0 (
+    .clk        (clk),
+    .enable     ((redir_ready & ~intake_write) | rst),
+    .test_enable(scan_en),
+    .gated_clk  (intake_clk_0)
+  );
+
+  ifu_clock_gate u_intake_gate_1 (
+    .clk        (clk),
+    .enable     ((redir_ready & intake_write) | rst),
+    .test_enable(scan_en),
+    .gated_clk  (intake_clk_1)
+  );
+
+  always @(posedge intake_clk_0) begin
+    intake_wave_0 <= redir_wave;
+    intake_pc_0 <= redir_pc;
+    intake_kind_0 <= redir_kind;
+  end
+
+  always @(posedge intake_clk_1) begin
+    intake_wave_1 <= redir_wave;
+    intake_pc_1 <= redir_pc;
+    intake_kind_1 <= redir_kind;
   end
 
   always @(posedge clk) begin
@@ -210,13 +227,20 @@ module ifu_fetch_ctrl (
   wire [42:0] head_top = top_all[43*head_wave +: 43];
   wire [7:0] head_held = present_all[8*head_wave +: 8] | pending_all[8*head_wave +: 8];
 
-  always @(posedge clk) begin
-    if (redirect_pop) begin
-      moved_wave <= head_wave;
-      moved_line <= head_pc[44:2];
-      moved_top <= head_top;
-      moved_held <= head_held[head_pc[4:2]];
-    end
+  wire moved_clk;
+
+  ifu_clock_gate u_moved_gate (
+    .clk        (clk),
+    .enable     (redirect_pop | rst),
+    .test_enable(scan_en),
+    .gated_clk  (moved_clk)
+  );
+
+  always @(posedge moved_clk) begin
+    moved_wave <= head_wave;
+    moved_line <= head_pc[44:2];
+    moved_top <= head_top;
+    moved_held <= head_held[head_pc[4:2]];
   end
 
   wire [2:0] moved_distance = moved_top[2:0] - moved_line[2:0];
@@ -236,7 +260,6 @@ module ifu_fetch_ctrl (
   reg [42:0] fill_in_addr;
   reg [10:0] fill_in_tag;
   reg [31:0] fill_in_select;
-  reg [255:0] fill_in_data;
   reg fill_in_error;
 
   always @(posedge clk) begin
@@ -249,14 +272,20 @@ module ifu_fetch_ctrl (
     end
   end
 
-  always @(posedge clk) begin
-    if (ic_fill_valid) begin
-      fill_in_addr <= ic_fill_addr;
-      fill_in_tag <= ic_fill_tag;
-      fill_in_select <= 32'd1 << ic_fill_tag[7:3];
-      fill_in_data <= ic_fill_data;
-      fill_in_error <= ic_fill_error;
-    end
+  wire fill_in_clk;
+
+  ifu_clock_gate u_fill_in_gate (
+    .clk        (clk),
+    .enable     (ic_fill_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk  (fill_in_clk)
+  );
+
+  always @(posedge fill_in_clk) begin
+    fill_in_addr <= ic_fill_addr;
+    fill_in_tag <= ic_fill_tag;
+    fill_in_select <= 32'd1 << ic_fill_tag[7:3];
+    fill_in_error <= ic_fill_error;
   end
 
   // fill write register
@@ -305,14 +334,55 @@ module ifu_fetch_ctrl (
   wire check_written = fill_write & (fill_wave == check_wave) & (fill_slot == check_slot);
   wire check_pending = check_pending_row[check_slot] & ~check_written;
   wire check_epoch_match = check_wave_epoch == check_epoch;
-  always @(posedge clk) begin
-    if (fill_in_valid) begin
-      fill_wave <= check_wave;
-      fill_slot <= check_slot;
-      fill_error <= fill_in_error;
-      fill_data <= fill_in_data;
-    end
+  wire fill_clk;
+
+  ifu_clock_gate u_fill_gate (
+    .clk        (clk),
+    .enable     (fill_in_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk  (fill_clk)
+  );
+
+  always @(posedge fill_clk) begin
+    fill_wave <= check_wave;
+    fill_slot <= check_slot;
+    fill_error <= fill_in_error;
   end
+
+  // fill data, one gate for each 64-bit word of both stages
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_fill_word
+      reg [63:0] fill_in_word;
+      reg [63:0] fill_word;
+      wire in_clk;
+      wire write_clk;
+
+      ifu_clock_gate u_in_gate (
+        .clk        (clk),
+        .enable     (ic_fill_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk  (in_clk)
+      );
+
+      ifu_clock_gate u_write_gate (
+        .clk        (clk),
+        .enable     (fill_in_valid | rst),
+        .test_enable(scan_en),
+        .gated_clk  (write_clk)
+      );
+
+      always @(posedge in_clk) begin
+        fill_in_word <= ic_fill_data[64*word +: 64];
+      end
+
+      always @(posedge write_clk) begin
+        fill_word <= fill_in_word;
+      end
+
+      assign fill_data[64*word +: 64] = fill_word;
+    end
+  endgenerate
 
   assign fill_row = {fill_wave[3:0], fill_slot};
 
@@ -376,12 +446,26 @@ module ifu_fetch_ctrl (
   always @(posedge clk) begin
     if (rst) begin
       grant <= 32'd0;
-      request_mask <= 32'hffffffff;
     end else begin
       grant <= grant_next;
-      if (issue) begin
-        request_mask <= above_one(grant);
-      end
+    end
+  end
+
+  // round-robin mask and skid entry, loaded at each issue
+  wire issue_clk;
+
+  ifu_clock_gate u_issue_gate (
+    .clk        (clk),
+    .enable     (issue | rst),
+    .test_enable(scan_en),
+    .gated_clk  (issue_clk)
+  );
+
+  always @(posedge issue_clk) begin
+    if (rst) begin
+      request_mask <= 32'hffffffff;
+    end else begin
+      request_mask <= above_one(grant);
     end
   end
 
@@ -400,19 +484,30 @@ module ifu_fetch_ctrl (
     end
   end
 
-  always @(posedge clk) begin
-    if (request_out_free) begin
-      if (skid_valid) begin
-        ic_req_addr <= skid_addr;
-        ic_req_tag <= skid_tag;
-      end else begin
-        ic_req_addr <= request_line;
-        ic_req_tag <= request_tag;
-      end
-    end
-    if (~request_out_free & issue) begin
-      skid_addr <= request_line;
-      skid_tag <= request_tag;
+  // the skid entry also loads when the request goes straight out, where it is not read, and the
+  // output register loads only with a new request, so that its payload holds while it is empty
+  always @(posedge issue_clk) begin
+    skid_addr <= request_line;
+    skid_tag <= request_tag;
+  end
+
+  wire request_load = request_out_free & (skid_valid | issue);
+  wire request_clk;
+
+  ifu_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_load | rst),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    if (skid_valid) begin
+      ic_req_addr <= skid_addr;
+      ic_req_tag <= skid_tag;
+    end else begin
+      ic_req_addr <= request_line;
+      ic_req_tag <= request_tag;
     end
   end
 
@@ -505,6 +600,7 @@ module ifu_fetch_ctrl (
       wire head_match = head_valid & (intake_read ? (intake_wave_1 == WAVE) : (intake_wave_0 == WAVE));
       wire redirect_load = head_match & ~redirect_valid;
       wire redirect_valid_next = redirect_load | (redirect_valid & ~apply);
+      wire moved_hit = moved_valid & (moved_wave == WAVE);
 
       reg [1:0] state_next;
       always @(*) begin
@@ -548,7 +644,36 @@ module ifu_fetch_ctrl (
       wire ready_next = (state_next == STATE_RUN) & ~head_match & ~(redirect_valid & ~apply) & prs_l_next
                         & (~wait_next_next | prs_l1_next) & ~in_r2_next;
 
-      always @(posedge clk) begin
+      // clock gates
+      // The write-back's kind settles too late for a gate enable, so the state gate opens
+      // whenever the wave is in S2 and the next-state logic still holds what does not change.
+      wire state_load = wb_hit | apply | request_now | fill_now | moved_hit;
+      wire state_clk;
+      wire top_clk;
+      wire redirect_clk;
+
+      ifu_clock_gate u_state_gate (
+        .clk        (clk),
+        .enable     (state_load | rst),
+        .test_enable(scan_en),
+        .gated_clk  (state_clk)
+      );
+
+      ifu_clock_gate u_top_gate (
+        .clk        (clk),
+        .enable     (request_now | rst),
+        .test_enable(scan_en),
+        .gated_clk  (top_clk)
+      );
+
+      ifu_clock_gate u_redirect_gate (
+        .clk        (clk),
+        .enable     (redirect_load | rst),
+        .test_enable(scan_en),
+        .gated_clk  (redirect_clk)
+      );
+
+      always @(posedge state_clk) begin
         if (rst) begin
           state <= STATE_IDLE;
           window_valid <= 1'b0;
@@ -558,13 +683,6 @@ module ifu_fetch_ctrl (
           error <= 8'd0;
           epoch <= 3'd0;
           wait_next <= 1'b0;
-          redirect_valid <= 1'b0;
-          settled <= 1'b0;
-          ready_q <= 1'b0;
-          prs_l_q <= 1'b0;
-          prs_l1_q <= 1'b0;
-          err_l_q <= 1'b0;
-          err_l1_q <= 1'b0;
         end else begin
           state <= state_next;
           window_valid <= window_next;
@@ -576,6 +694,36 @@ module ifu_fetch_ctrl (
             epoch <= epoch + 3'd1;
           end
           wait_next <= wait_next_next;
+        end
+      end
+
+      always @(posedge state_clk) begin
+        pc <= pc_next;
+        if (moved_hit) begin
+          redirect_distance <= moved_distance;
+          redirect_keep <= moved_keep;
+        end
+      end
+
+      always @(posedge top_clk) begin
+        top <= request_line;
+      end
+
+      always @(posedge redirect_clk) begin
+        redirect_kind <= head_kind;
+        redirect_pc <= head_pc;
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          redirect_valid <= 1'b0;
+          settled <= 1'b0;
+          ready_q <= 1'b0;
+          prs_l_q <= 1'b0;
+          prs_l1_q <= 1'b0;
+          err_l_q <= 1'b0;
+          err_l1_q <= 1'b0;
+        end else begin
           redirect_valid <= redirect_valid_next;
           settled <= redirect_valid & ~in_flight;
           ready_q <= ready_next;
@@ -583,21 +731,6 @@ module ifu_fetch_ctrl (
           prs_l1_q <= prs_l1_next;
           err_l_q <= copy_next[2];
           err_l1_q <= copy_next[3];
-        end
-      end
-
-      always @(posedge clk) begin
-        pc <= pc_next;
-        if (request_now) begin
-          top <= request_line;
-        end
-        if (redirect_load) begin
-          redirect_kind <= head_kind;
-          redirect_pc <= head_pc;
-        end
-        if (moved_valid & (moved_wave == WAVE)) begin
-          redirect_distance <= moved_distance;
-          redirect_keep <= moved_keep;
         end
       end
 
