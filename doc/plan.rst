@@ -823,6 +823,139 @@ all registers shift in ``shift`` mode. The only timing exceptions are on the
 raw reset inputs, which are bounded into the first synchronizer flop with no
 hold check because they are asynchronous.
 
+Clock gates
+-----------
+
+Every clock gate is an ``ifu_clock_gate`` with ``scan_en`` on its test enable
+and the synchronized reset of its domain ORed into its enable. The fetch
+buffer's R1 and R2, decode's R3 and R4, each queue entry and each queue head
+are gated as described in their sections. From release 3.1 every other group
+of eight or more registers that loads under one condition is gated too,
+wherever that condition, or a wider one, settles early enough.
+
+A gate's enable must settle about 105 ps before the registers' inputs would,
+because the gate has its own setup and its clock arrives a tree level or
+more ahead of the registers. The enables below come from registers, except
+``ic_fill_valid`` and ``ic_req_ready``, whose 380 ps budget leaves about
+400 ps before the first register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - module
+     - registers
+     - flops
+     - enable
+   * - ``ifu_fetch_ctrl``
+     - each wave's state, PC, window valid bit, distance, present, pending
+       and error bits, epoch, wait-next flag and window test result
+     - 32 x 84
+     - the wave is in S2, its redirect is applied, it requests a line, a
+       fill is written to it, or its redirect's window test is registered
+       (wider)
+   * - ``ifu_fetch_ctrl``
+     - each wave's ``top``
+     - 32 x 43
+     - the wave's line request
+   * - ``ifu_fetch_ctrl``
+     - each wave's pending redirect kind and PC
+     - 32 x 47
+     - the intake's head moves into the wave's empty pending register
+   * - ``ifu_fetch_ctrl``
+     - fill input register, one gate for the address, tag, wave select and
+       error and one for each 64-bit word
+     - 343
+     - ``ic_fill_valid``
+   * - ``ifu_fetch_ctrl``
+     - fill write register, in the same five parts
+     - 265
+     - a fill in the input register
+   * - ``ifu_fetch_ctrl``
+     - each redirect intake entry
+     - 2 x 52
+     - ``redir_ready`` with the write pointer on that entry
+   * - ``ifu_fetch_ctrl``
+     - redirect window test inputs (wave, line, ``top``, held bit)
+     - 92
+     - a redirect leaves the intake
+   * - ``ifu_fetch_ctrl``
+     - request round-robin mask and skid entry
+     - 86
+     - a line request issues (wider for the skid entry)
+   * - ``ifu_fetch_ctrl``
+     - ``ic_req_addr`` and ``ic_req_tag``
+     - 54
+     - a new request enters the output register
+   * - ``ifu_decode``
+     - held literal pointers
+     - 20
+     - an allocation request (wider)
+   * - ``ifu_csr``
+     - each byte of WEIGHT0 to WEIGHT3
+     - 16 x 8
+     - a write of that word with that byte's strobe
+   * - ``ifu_csr``
+     - THRESH0 to THRESH5
+     - 30
+     - any register write (wider)
+   * - ``ifu_csr``
+     - DROPPED
+     - 16
+     - a dropped fill or a write to DROPPED (wider)
+   * - ``ifu_csr``
+     - each slot counter
+     - 6 x 32
+     - a slot accepted into that queue
+   * - ``ifu_csr``
+     - each snapshot copy of the slot and cycle counters
+     - 7 x 32
+     - a write to SNAPSHOT
+   * - ``ifu_csr``
+     - core side's read data
+     - 32
+     - an access starts on the core side
+   * - ``ifu_csr``
+     - AXI read data and response (``axi_clk``)
+     - 34
+     - a read response or a read skipped after a core reset
+   * - ``ifu_refusal_count``
+     - each refusal counter
+     - 2 x 32
+     - a refusal of that port's bundle
+   * - ``ifu_refusal_count``
+     - snapshot copies of the refusal counters
+     - 64
+     - a write to SNAPSHOT
+
+Where the enable is the registers' load condition itself, they take their
+next value without a hold multiplexer. Where it is wider (marked), the
+next-state logic still holds what does not change while the gate is open.
+The per-wave state gate is the wider kind because the S2 write-back's kind
+comes from the template decode, which settles too late for a gate, so the
+gate opens whenever the wave is in S2 and the PC keeps its select. The skid
+entry also loads when a request goes straight to the output register, where
+it is never read. ``ic_req_addr`` and ``ic_req_tag`` load only with a new
+request, so they hold the last request while ``ic_req_valid`` is 0.
+
+The fill input and redirect intake registers take their port inputs with no
+multiplexer ahead of them. The WEIGHT bytes take the AXI write data register
+and the AXI read data register takes the core side's read data in the same
+way, across the boundary between the two clocks. Hold at the fast corner on
+these paths rests on hold buffers and clock arrival alone.
+
+Some registers stay on the free clock:
+
+* the AXI address, write data and strobe capture registers, whose port
+  inputs are the tightest hold ends of the block at the fast corner, on a
+  clock at half the rate,
+* FAULT, whose set term comes from the S2 checks, while the earliest wider
+  condition, a bundle in S2, holds in nearly every cycle,
+* the issue arbiters' round-robin masks, which load in nearly every cycle,
+* the steering registers and the copies of the bundle accept,
+* each wave's redirect valid and settled bits, its ready flag and its copies
+  of the line bits, and the request grant, which can change in every cycle.
+
 
 Floorplan
 =========
