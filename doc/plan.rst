@@ -902,7 +902,7 @@ more ahead of the registers. The enables below come from registers, except
    * - ``ifu_csr``
      - DROPPED
      - 16
-     - a dropped fill or a write to DROPPED (wider)
+     - a dropped fill below saturation, or a write to DROPPED
    * - ``ifu_csr``
      - each slot counter
      - 6 x 32

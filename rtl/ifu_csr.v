@@ -364,7 +364,7 @@ module ifu_csr #(
 
   ifu_clock_gate u_dropped_gate (
     .clk        (core_clk),
-    .enable     (dropped_clear | fill_dropped | core_rst),
+    .enable     (dropped_clear | (fill_dropped & ~&dropped_count) | core_rst),
     .test_enable(scan_en),
     .gated_clk  (dropped_clk)
   );
@@ -374,7 +374,7 @@ module ifu_csr #(
       dropped_count <= 16'd0;
     else if (dropped_clear)
       dropped_count <= {15'd0, fill_dropped};
-    else if (fill_dropped & ~&dropped_count)
+    else
       dropped_count <= dropped_count + 16'd1;
   end
 
