@@ -459,3 +459,15 @@ run that decided something is in the file named in the last column.
      - 18,389
      - 89,888
      - release_3.0.rst
+   * - 3.1 register clock gates, four-thread trial
+     - ee3fc42
+     - 17
+     - final, sign-off slack, power and placement
+     - -9.1 on scan_en only (sign-off -0.3)
+     - -10.2
+     - +9.5 (sign-off +9.2)
+     - 94 / 35
+     - 0
+     - 18,266
+     - 86,417
+     - register_gates.rst
