@@ -7,7 +7,7 @@ Release 3.0's power table (runs/power_table_3.0.txt) puts 10.2 mW of the
 hold through a multiplexer on a free clock. Commit ee3fc42 puts every such
 group of eight or more outside the literal store, the fetch buffers and the
 steering registers behind a clock gate (Grimsby-IFU Specification, section
-Clock gates), and the commit after it makes the DROPPED gate exact.
+Clock gates), and commit 6cc581e makes the DROPPED gate exact.
 
 Duty and estimate
 =================
@@ -64,7 +64,7 @@ change is in them.
 
 =================================  ==============  ==============  ==============
 figure                             3.0 release     trial 1         trial 2
-                                                   (ee3fc42)       (DROPPED exact)
+                                                   (ee3fc42)       (6cc581e)
 =================================  ==============  ==============  ==============
 power (sign-off)                   110.35 mW       98.20 mW        97.65 mW
 outside the macros                 41.03 mW        28.87 mW        28.35 mW

@@ -471,3 +471,15 @@ run that decided something is in the file named in the last column.
      - 18,266
      - 86,417
      - register_gates.rst
+   * - 3.1 register clock gates, DROPPED gate exact, four-thread trial
+     - 6cc581e
+     - 17
+     - final, sign-off slack, power and placement
+     - -18.4 on scan_en only (sign-off +14.7)
+     - -186.7
+     - +8.6 (sign-off +8.4)
+     - 85 / 33
+     - 0
+     - 18,115
+     - 85,481
+     - register_gates.rst
