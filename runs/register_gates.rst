@@ -41,7 +41,7 @@ Synthesis
 =========
 
 =============================  ==============  ==============  ==============
-figure                         3.0             ee3fc42         DROPPED exact
+figure                         3.0             ee3fc42         6cc581e
 =============================  ==============  ==============  ==============
 cells                          76,632          70,220          69,210
 area                           15,368.1 um2    14,847.2 um2    14,732.4 um2
