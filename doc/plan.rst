@@ -1370,6 +1370,29 @@ four-state simulation and changes no function. The utilization and instance coun
 specification for release 2.0 are that release's figures. Those of release
 3.0 are in the run records, section Release 3.0.
 
+Release 3.1 power changes
+-------------------------
+
+Release 3.1 keeps every register of revision 2 and every cycle of Ports and
+Registers, and changes only how registers and memories are clocked. Release
+3.0's power table (run records, Release 3.1) put 69.3 of its 110.3 mW in the
+macros, of which 49.5 mW was the 16 memory clock pins toggling in every
+cycle, and 10.2 mW of the rest in 7,364 registers that load under an
+enable and held their value through a multiplexer on a free clock. The
+memory clock gates (section Memory clocks) stop the clock pins of every
+memory that is not read or written in a cycle. The register clock gates
+(section Clock gates) stop the clocks of the enable-loaded groups of fetch
+control, the literal store, the CSR, the refusal counters and decode, and
+remove the hold multiplexer wherever the gate's enable is the registers' own
+load condition. The one change seen at a port is that ``ic_req_addr`` and
+``ic_req_tag`` hold the last request while ``ic_req_valid`` is 0, a case
+that Ports and Registers does not specify.
+
+The RTL is frozen again for release 3.1 at commit 2e0e859, which joins the
+memory clock gates and the register clock gates. The revision 2 testbench
+passes unmodified on it, and the RTL assertions check that every memory
+gate is open whenever its memory's enable is asserted.
+
 IR drop
 -------
 
