@@ -632,3 +632,68 @@ budgets recomputed at 0.869 ns. The plan was fixed before the work was filed.
      - ``make check-floorplan`` in CI, and the utilization in the run
        records (56.3% at the floorplan with the spares for the release 3.0
        RTL)
+
+
+Review of the release 3.1 plan
+==============================
+
+J1 and J2 come from a review of the plan of release 3.1 (power and area
+recovery at 1.15 GHz) against the requirements, the release 3.0 repository
+and the macros' Liberty views, with the power and area budgets recomputed.
+The plan was fixed before the work was filed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The plan took the macros as a fixed 18 mW and sought 5.5 mW in the
+       other 92 mW. The macro views charge 1.345 pJ on every clock edge
+       whatever the chip enable does, so the 16 memory clock pins take
+       about 49.5 mW at 1.15 GHz and the macros about 69 mW, and the cut
+       would have been 13.6% of the standard cells' 41 mW. The first
+       register gate that the plan named, the per-wave PCs, took its enable
+       from the S2 write-back behind the worst endpoint, with about 105 ps
+       less for a gate's enable. At most one of a port's two literal-store
+       memories reads in a cycle, and the other's read clock toggled for
+       nothing.
+     - high
+     - Each memory clock (fetch-buffer clocks, literal-store read and write
+       clocks apart) is gated off in cycles with no access, by an early
+       superset of the chip enable, with the gate hung above the memory's
+       clock buffer. The macro part of the saving is reported apart and
+       called an estimate, and the standard cells' power must fall by 5%
+       too. The PC gate opens on the wave's being in S2 or other events
+       known from registers, and the PC keeps its select.
+     - Power table of 3.0 and sign-off's power split of 3.1 (run records,
+       Release 3.1): macros 69.3 to 48.1 mW (estimate), outside the macros
+       41.0 to 27.3 mW. RTL assertions on every memory gate, seen to fire
+       in ``make clock-gate-bad``. Hold at FF on memory inputs and setup at
+       SS into the gates' enables in the flow's memory clock report, sign-off
+       ``slack`` (+29.0 ps setup, +6.3 ps hold), and the revision 2 testbench
+       (sign-off ``bench`` and ``gatesim``)
+   * - J2
+     - One tree level is 15 to 17 ps at SS and about 10 ps at FF, while a
+       chain of four hold buffers on ``redir_pc[42]`` or ``ic_fill_valid``
+       gives about 46 ps at FF, so clocking an input register early cannot
+       remove the chain, and moving it 46 ps early breaks sign-off's 43.45
+       ps window around the mean. Gating an intake register also removes
+       the multiplexer that carried about 15 ps of an input's hold. The kit's
+       hold cells are barred with every ``xp`` cell. All 2,616 hold buffers
+       take about 190 um2, less than the 275.6 um2 that the area goal needs.
+     - medium
+     - Port registers move at most about 20 ps early, for about one buffer a
+       chain. Hold at FF is rechecked where gating removes a multiplexer.
+       The HB cells may be allowed alone after a pin-access trial. The area
+       goal rests on sizing and on the multiplexers that gating removes.
+     - ``make hold-buffers`` by class before and after, sign-off ``clocks``
+       (port registers 22.7 ps from the mean) and ``slack`` at FF, and the
+       cell area figure (13,714.7 um2, from the gates' multiplexers and the
+       smaller ``scan_en`` tree). The hold buffers rose to 3,258 in the
+       merged layout, and the HB trial was not run (run records, Release
+       3.1), so J2 stays open in part
