@@ -765,6 +765,51 @@ Power and leakage
   and the run records. Both rest on the macros' typical-only views and are
   estimates.
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0's block with its memories and enable-loaded
+registers clock-gated, at the same 0.869 ns grade (run records, Release
+3.1). Its LEF abstract, pin order and spare map equal 3.0's byte for byte,
+so it drops into 3.0's slot, and its Liberty abstracts at SS and FF are
+new. Its views are committed under ``views/3.1/``.
+
+Clocks
+  The tree carries 375 clock gates against 178. The ``core_clk`` registers'
+  mean arrival at SS is 288.3 ps (3.0: 262.9 ps) and the port registers lie
+  within 22.7 ps of it (limit 43.5 ps). ``axi_clk`` arrives at 278.3 ps at
+  SS. The memory clocks arrive at 249.5 to 299.1 ps at SS, from their gates'
+  buffers. A top that balanced its own tree to 3.0's insertion sees the
+  block's registers about 25 ps later.
+
+Registers and function
+  Revision 2, with every cycle of Ports and Registers. ``ic_req_addr`` and
+  ``ic_req_tag`` now hold the last request while ``ic_req_valid`` is 0.
+
+Scan
+  The 16 chains are as in 3.0: chains 0 to 14 (``core_clk``) with 1,268 or
+  1,269 flops each, and chain 15 (``axi_clk``) with 111. Every new clock
+  gate is open in shift.
+
+Timing arcs
+  Against 3.0, 2,238 of 4,472 tables at SS moved by more than 10 ps at some
+  point of the table, the largest by 71 ps. At the middle of the tables at
+  SS, the setup of ``ic_fill_data`` fell by up to 54 ps and of
+  ``ic_fill_valid`` by 71 ps, because the fill registers lost their hold
+  multiplexers, and their hold rose by up to 45 ps. The redirect inputs'
+  setup fell by up to 38 ps and their hold rose by up to 34 ps. Clock to
+  output rose by up to 48 ps on ``ic_req_addr``, 44 ps on the literal
+  response data, 27 ps on the queue data and 68 ps on ``s_axi_rvalid``, with
+  the later tree. The block's port budgets hold in sign-off in every mode.
+
+Power and leakage
+  The workload power is 75.4 mW against 110.3 mW, 27.3 mW of it outside the
+  macros against 41.0 mW. The macro part (48.1 mW against 69.3) rests on
+  the abstract macro views, which charge an idle clock edge as much as an
+  access. The Liberty abstracts give 1.837 mW of leakage at SS and 1.562 mW
+  at FF, against 1.888 mW and 1.565 mW for 3.0, and the RVT share of the
+  routed cells is 89.5% (81.3% in 3.0). All are estimates.
+
 Open items
 ==========
 
