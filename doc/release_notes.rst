@@ -4,10 +4,27 @@ Grimsby-IFU Release Notes
 
 A release of ``grimsby_ifu`` is a commit from which ``make signoff``, in a
 fresh clone with an empty ``build/``, rebuilds the block and signs it off.
-Release 3.0 is the 1.15 GHz speed grade, a new base-layer implementation of
-revision 2. Release 2.0 is the 1.05 GHz base-layer implementation, release
+Release 3.1 is the power and area recovery of the 1.15 GHz grade, a new
+base-layer implementation of revision 2 for 3.0's slot, and release 3.0 is
+that grade's first implementation. Release 2.0 is the 1.05 GHz base-layer implementation, release
 2.1 its first metal-only change, and releases 1.1 and 1.0 stay signed off on
 their own commits.
+
+Release 3.1
+===========
+
+Release 3.1 keeps release 3.0's grade (``core_clk`` 0.869 ns, ``axi_clk``
+1.738 ns at SS), function, outline, pins, macro places and spare grid, so
+its LEF abstract, pin order and spare map equal 3.0's byte for byte. Its
+memory clocks and enable-loaded register groups are clock-gated
+(Grimsby-IFU Specification, sections Memory clocks, Clock gates and Release
+3.1 power changes), and the flow times ``scan_en`` as sign-off does. The
+workload power is 75.4 mW against 110.3 mW and the cell area 13,714.7 um2
+against 14,275.6 um2. The README gives its targets and results and its open
+items, the run records (Release 3.1: power and area recovery at 1.15 GHz)
+the runs, and the integration notes (section Release 3.1) what an
+integrator sees. Release 3.0 stays what commit 8333995 builds, with its
+views under ``views/3.0/``.
 
 Release 3.0
 ===========

@@ -543,3 +543,27 @@ run that decided something is in the file named in the last column.
      - 18,115
      - 85,481
      - register_gates.rst
+   * - 3.1 memory clock gates alone, with 3.0's flow, four-thread trial
+     - 669102d
+     - 17
+     - GDS, sign-off power and placement
+     - +13.7
+     - 0.0
+     - +9.2
+     - 139 / 69
+     - 0
+     - 18,619
+     - 93,805
+     - release_3.1.rst
+   * - release 3.1 layout
+     - f278ec6
+     - 17
+     - GDS, whole sign-off
+     - +21.1 (sign-off +29.0)
+     - 0.0
+     - +7.1 (sign-off +6.3)
+     - 147 / 69
+     - 0
+     - 17,829
+     - 82,481
+     - release_3.1.rst
