@@ -205,7 +205,23 @@ Layout
 Release sign-off
 ================
 
-Written when the release run ends.
+A fresh clone of the repository with an empty ``build/`` built the layout
+and its views with eight threads at commit f278ec6 (``make all views``).
+The clone then moved to commit acce90c, whose changes since f278ec6 are the
+recorded figures (``runs/signoff.csv``), the power table of 3.1, a CI step and
+the specification's text, none of them an input of the layout, and ran
+``make signoff``, which found the layout and views up to date and ran the
+whole sign-off, the project's checks and both wrap runs::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS grimsby_ifu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    make signoff rc 0 seconds 2332
+
+Lock is not applicable outside the working tree, where ``signoff lock``
+passes. The final DEF (md5 cafa1742) equals that of the recorded run, and
+the five views that it built equal the committed ``views/3.1/`` byte for
+byte. Release 3.1 is commit acce90c.
 
 What was not run
 ================
