@@ -78,7 +78,9 @@ capture the slow inputs may hang on a buffer of their own above their leaf
 (at most 20 ps early).
 
 Sizing and Vt recovery after routing were worked on as a stage of their
-own and are not in this release (section Open).
+own on 3.0's routed layout, where they took 233 um2 and 0.085 mW of SS
+leakage off with setup kept at 10 ps, but the stage was not finished in
+time for the release run and is not in this release.
 
 Before and after
 ================
@@ -152,8 +154,11 @@ levels above the leaf no longer lands ahead of the registers: the memories
 are clocked at 249.5 to 299.1 ps at SS against the registers' 288.6 ps mean
 (``make clock-report``), so hold into the later ones is met by buffers
 again. The port-register rule moved 64 pins 5.7 to 14.1 ps early, and the
-port-register chains of four or more are 124 against 128. The HB hold cells
-were not tried. These are listed open.
+port-register chains of four or more are 124 against 128. The kit's HB
+hold cells passed a pin-access trial on 3.0's routed layout (all 2,616 hold
+buffers swapped in place and their 4,203 nets rerouted, with no router or
+antenna violation), but they are not used in this release. These are listed
+open.
 
 Worst paths
 ===========
@@ -226,7 +231,7 @@ byte. Release 3.1 is commit acce90c.
 What was not run
 ================
 
-The sizing and Vt recovery stage, the HB hold cell trial and another
-overflow attempt. Flat chip timing with the block. The macros' views are
+The sizing and Vt recovery stage and the HB hold cells on the 3.1 layout,
+and another overflow attempt. Flat chip timing with the block. The macros' views are
 typical-only, so the macro power, IR drop and every path through a memory
 are estimates.
