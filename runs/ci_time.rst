@@ -370,3 +370,30 @@ to 7, which the flow lane had left by 345 s, so no CI step shared a CPU with
 it, though the function and early sign-offs shared memory with it. The function sign-off on four CPUs sets the time, and
 the run meets the aim of 30 minutes. Its final DEF (md5 f9f5589a) equals the
 release layout's.
+
+Release 3.1 steps
+=================
+
+CI gained one step, ``clock-gate-bad``, which runs the latency case with a
+fetch-buffer memory gate opened without its fill term and passes only when
+the RTL's gate check fires. A fresh clone of commit aa950eb ran ``bash
+.ci/run`` with an empty HOME. The step results, from the clone's
+``build/ci/*.result``::
+
+  function         passed          0     1142
+  place            passed          0       44
+  early            passed       1142      317
+  flow             passed         45      260
+  eco              passed        306       60
+  routed-layers    passed        384      100
+  wall time: 1459 s
+  failed steps: none
+  22 passed, 0 failed
+
+A first run, of commit 3049da5, passed every step in 1,278 s, but its
+summary left the new step out, so a failure of it would not have failed
+CI. Commit aa950eb adds it to the summary. A run started before that fix
+was stopped by hand in its first minute with its output going to the same
+file, and its last lines are mixed into the console log of the run above. The function sign-off on four CPUs sets
+the time, and the run meets the aim of 30 minutes. Its final DEF (md5
+cafa1742) equals the release layout's.

@@ -6,76 +6,89 @@ the instruction cache into per-wave windows, reads one bundle per clock on
 each of two issue ports, splits it by its template into up to four slots and
 four literals, and steers the slots into six execution-unit queues. It is
 closed as one flat block, `grimsby_ifu`, on ASAP7 with RVT and LVT cells only.
-Release 3.0 is the 1.15 GHz speed grade: `core_clk` 0.869 ns and `axi_clk`
-1.738 ns at the SS corner, with the registers of revision 2, in the outline,
-pins and spare grid of release 2.0. `QUEUE_DEPTH` is 17.
+Release 3.1 is the power and area recovery of the 1.15 GHz grade: `core_clk`
+0.869 ns and `axi_clk` 1.738 ns at the SS corner, the registers of revision
+2, and 3.0's outline, pins, macro places and spare grid, with the memory
+clocks and the enable-loaded registers clock-gated. `QUEUE_DEPTH` is 17.
 
-![layout](runs/layout_3.0.png)
+![layout](runs/layout_3.1.png)
 
 ## Targets and results
 
-Release 3.0 is commit 8333995: `make signoff` in a fresh clone of it with an
-empty `build/` rebuilt the layout and its views and ended in `SIGNOFF PASS
+Release 3.1 is commit acce90c. A fresh clone with an empty `build/` built
+the layout and its views at f278ec6, whose later commits up to acce90c
+change only the recorded figures, the power table, CI and the
+specification's text; on acce90c `make signoff` then ended in `SIGNOFF PASS
 grimsby_ifu: 29 passed` (lock not applicable outside the working tree, where
-it passes), with every project check and both wrap runs passing, in 45
-minutes (run records, Release sign-off). Its final DEF (md5 f9f5589a) equals
-the layout whose sign-off run recorded the figures below, and later commits
-change only records and documents. Other figures come from the project's
-checks and reports on the same layout (run records, Release 3.0: the 1.15
-GHz speed grade). Slack is from sign-off's own timer. Releases 2.1, 2.0, 1.1
-and 1.0, with their tables, are in the release notes
+it passes), goals and record included, with every project check and both
+wrap runs passing, in 39 minutes (run records, Release 3.1, Release
+sign-off). Its final DEF (md5 cafa1742) and its five views equal those of
+the recorded run, and later commits change only records and documents.
+
+Figures come from the whole sign-off run of the layout built at commit
+f278ec6 (`signoff run signoff/grimsby_ifu.toml --record`, SIGNOFF PASS, 28
+passed) and from the project's checks and reports on the same layout (run
+records, Release 3.1: power and area recovery at 1.15 GHz). Slack is from
+sign-off's own timer. Release 3.0 is what commit 8333995 builds; its table
+and those of earlier releases are in the release notes
 (`doc/release_notes.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 0.869 ns (1.15 GHz) at SS, 0.63 V, 100 C | setup slack +18.5 ps (func), +4.69 ns (shift) | sign-off `slack` |
-| axi_clk | 1.738 ns, divided from core_clk, edge-aligned | timed with core_clk, minimum period 567 ps at SS | sign-off `slack`, Liberty abstract |
-| hold | 8 ps uncertainty, both modes | hold slack +5.8 ps at FF in both modes | sign-off `slack` |
+| workload power | at most 104.8 mW (goal) | 75.4 mW (3.0: 110.3 mW), estimate | sign-off `power`, `goals` |
+| power outside the macros | at least 5% below 3.0's 41.0 mW | 27.3 mW, 33.4% below; macros 48.1 mW against 69.3 (estimate) | sign-off `power` split (`runs/power_table_3.1.txt`) |
+| leakage at SS | not above 3.0's 1.888 mW | 1.837 mW (1.562 mW at FF) | Liberty abstracts, `views/3.1/` |
+| cell area | at most 14,000 um2 (goal) | 13,714.7 um2 (3.0: 14,275.6) | sign-off `placement`, `goals` |
+| core_clk | 0.869 ns (1.15 GHz) at SS, 0.63 V, 100 C | setup slack +29.0 ps (func), +4.67 ns (shift) | sign-off `slack` |
+| axi_clk | 1.738 ns, divided from core_clk, edge-aligned | timed with core_clk | sign-off `slack` |
+| hold | 8 ps uncertainty, both modes | hold slack +6.3 ps at FF in both modes | sign-off `slack` |
+| flow's own timing | agrees with sign-off | routed setup +21.1 ps at SS, hold +7.1 ps at FF in both modes | flow gate (`make gate-route`) |
 | uncertainty, derates, port budgets | 30/55/8 ps, 5% OCV, 380/475/430/520/760 ps | held by the SDC | sign-off `sdc`, `constrained`, `exceptions` |
-| clock skew, port registers | sign-off's 5% or 30 ps | core_clk port registers within 20.3 ps of their mean at SS (limit 43.5 ps) | sign-off `clocks` |
+| clock skew, port registers | sign-off's 5% or 30 ps | core_clk port registers within 22.7 ps of their mean at SS (limit 43.5 ps) | sign-off `clocks` |
 | latency, selection to queue write | at most 7 cycles | 6 | bench `latency`, sign-off `goals` |
 | burst throughput | 8 slots a clock | 8,000 slots per 1,000 cycles | bench `workload`, sign-off `goals` |
 | sustained throughput | 6 slots a clock | 6,000.0 on the mixed workload; 5,999.7 on the shuffled mix (not a target) | bench `workload`, sign-off `goals` |
-| drop-in for 2.0 | outline, pins, macro places and spare grid of 2.0 | LEF, pin order and spare map equal 2.0's byte for byte; 68 spare groups, none used | sign-off `rebuilt`, `make check-pins`, `make check-spares` |
-| Vt | no SLVT, RVT at least 30% | no SLVT instance or GDS cell; RVT 81.0% placed, 82.7% after the tree, 81.3% routed | `make vt-all` |
-| outline | 192.564 x 160.92 um, goal 30,900 to 31,000 um2 | 30,987 um2, as 2.0 | sign-off `goals` |
-| starting utilization | floorplan check 56 +/- 2% | 56.3% without spares, 56.9% with them | `make check-floorplan` |
-| static IR drop | 3% on VDD and VSS, 1.5 mW a macro | 1.78% on VDD, 1.63% on VSS (estimate) | sign-off `ir` |
+| drop-in for 3.0 | outline, pins, macro places and spare grid of 3.0 | LEF, pin order and spare map equal 3.0's byte for byte; 68 spare groups, none used | sign-off `rebuilt`, `make check-pins`, `make check-spares` |
+| Vt | no SLVT, RVT at least 30% | no SLVT instance or GDS cell; RVT 86.6% placed, 91.8% after the tree, 89.5% routed | `make vt-all` |
+| outline | 192.564 x 160.92 um, goal 30,900 to 31,000 um2 | 30,987 um2, as 3.0 | sign-off `goals` |
+| starting utilization | floorplan check 56 +/- 2% | 54.9% with spares (3.0: 56.9%) | `make check-floorplan` |
+| static IR drop | 3% on VDD and VSS, 1.5 mW a macro | 1.25% (estimate) | sign-off `ir` |
 | DRC, LVS | no error beyond a stock block's | 0 router violations, no DRC rule beyond the stock ones, LVS clean | sign-off `drc`, `lvs`, `routing` |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% of lines, 99.7% of branches; 29 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% of lines, 99.7% of branches; 30 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
 | equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | scan | 16 chains, axi_clk flops apart, spare flops scanned | 15 core chains of 1,268 or 1,269 flops, one axi_clk chain of 111, all shift | `make scan-sim` |
-| power | not a target | 110.3 mW on the workload at 0.869 ns (101.8 mW for 2.0 at 0.952 ns); leakage 1.888 mW at SS (estimates) | sign-off `power`, Liberty abstract |
-| CI time | aim of 30 minutes | 22 min 29 s for commit 0968a82, 21 steps passed (run records, CI time) | `.ci/run` |
+| CI time | aim of 30 minutes | 24 min 19 s for commit aa950eb, 22 steps passed (run records, CI time) | `.ci/run` |
 
 ## Open
 
-* Global routing still overflows before detailed routing: 69 tracks at the
-  first global route and 54 after repair, nearly all horizontal over the
-  steering crossbar. Three attempts failed and the fourth, padding the
-  crossbar's gates, halved it; detailed routing closes it with no violation
-  (run records, Release 3.0, Global-route overflow).
-* The flow's own routed setup figure is -16.2 ps, on `scan_en` into queue
-  entry clock gates, which only the flow's functional session times; it is
-  listed in `signoff/pending`.
-* Hold on the memory inputs is met mostly by clock arrival (64 hold buffers
-  feed memory pins, against 540 on the unchanged RTL), but the registers that
-  capture the queue ready inputs were not moved to chosen tree leaves; one
-  hold buffer sits on a ready path within the 40 ps setup guard (+27.6 ps).
-* Two mutants survive in logic that 3.0 added (the in-use copy's release
-  term and the held-bit select of the redirect's window test). The revision
-  2 bench is locked, so their tests wait for its next revision.
-* The `ic_fill_tag` inputs reach a one-hot decode ahead of their register,
-  so their setup arcs rose by up to 157 ps at SS (integration notes,
-  section Release 3.0); the port budget holds in sign-off.
-* The macros' timing and power views are typical-only, so every path
+* The memory clocks are no longer ahead of the registers. With 149 more
+  gated branches the tree's mean arrival rose to 288 ps, and the memories,
+  hung three levels above their leaf, arrive at 249.5 to 299.1 ps at SS, so
+  306 hold buffers feed memory pins (3.0: 64). The merged layout has 3,258
+  hold buffers against 2,616, and port-register chains of four or more are
+  124 against 128. Hold and area are met, but review row J2's aim of fewer
+  hold buffers is not (run records, Release 3.1).
+* The sizing and Vt recovery stage after routing, and the kit's HB hold
+  cells, are not in this release. Both were tried on 3.0's routed layout
+  (233 um2 less, and the HB cells' pins all reached), but not in time for
+  the release run. The goals are met without them.
+* Global routing still overflows before detailed routing: 147 tracks at the
+  first global route and 69 after repair (3.0: 69 and 54). Detailed routing
+  closes it with no violation. No new attempt was made in this release.
+* Two mutants survive in fetch control (wave 1's `epoch[0]` stuck at 1, and
+  the held-bit select of the redirect's window test). The revision 2 bench
+  is locked, so their tests wait for its next revision.
+* The macro power saving rests on the abstract macro views, which charge an
+  idle clock edge as much as an access; a compiled memory would save less.
+  The macros' timing and power views are typical-only, so every path
   through them and the power and IR figures are estimates.
-* The all-or-none accept costs mixes whose waves change queue sets a few
-  slots in 10,000 cycles (5,999.7 per 1,000 on the shuffled mix).
-* The fill-error reset mutant of earlier releases, the untested first cycle
-  of a new queue threshold (review table R30), the refusal counts as ranges
-  in traffic, and a SNAPSHOT or DROPPED write caught by an AXI reset remain
-  as in 2.1 (release notes).
+* The workload never reads a third literal of a bundle, so the literal-store
+  memories of lanes 2 and 3 stay gated off in the power run.
+* The `ic_fill_tag` one-hot decode, the all-or-none accept on the shuffled
+  mix, the fill-error reset mutant of earlier releases, the untested first
+  cycle of a new queue threshold (review table R30), the refusal counts as
+  ranges in traffic, and a SNAPSHOT or DROPPED write caught by an AXI reset
+  remain as in 3.0 (release notes).
 * No flat chip timing with the block has been run.
 
 ## Layout of the repository
@@ -92,24 +105,24 @@ and 1.0, with their tables, are in the release notes
 | `signoff/` | the sign-off configuration (`grimsby_ifu.toml`), the specification's limits and the pending list |
 | `doc/` | specification (`plan.rst`), ports and registers, review table, verification, model checking, integration notes (`integration.rst`), release notes (`release_notes.rst`) |
 | `runs/` | run table, records of the runs that decided something, layout pictures, `signoff.csv` |
-| `views/` | the committed hand-off views: those of 3.0 under `views/3.0/` (LEF abstract, Liberty abstracts at SS and FF, pin order, spare map; written by `make views update-views`), those of 2.1, 2.0 and 1.1 under `views/2.1/`, `views/2.0/` and `views/1.1/`, and those of 1.0 in `views/` |
+| `views/` | the committed hand-off views: those of 3.1 under `views/3.1/` (LEF abstract, Liberty abstracts at SS and FF, pin order, spare map; written by `make views update-views`), those of 3.0, 2.1, 2.0 and 1.1 under `views/3.0/`, `views/2.1/`, `views/2.0/` and `views/1.1/`, and those of 1.0 in `views/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
 ## Building and testing
 
-`make` builds release 3.0 from synthesis to GDS and the layout picture under
+`make` builds release 3.1 from synthesis to GDS and the layout picture under
 `build/grimsby_ifu/` (a few minutes on eight threads). Each stage writes
 an ODB and a DEF. `make views` writes the hand-off views under
 `build/grimsby_ifu/views/`, and `make update-views` copies the committed ones
-to `views/3.0/`. `make checks` runs the project's own checks on the result,
+to `views/3.1/`. `make checks` runs the project's own checks on the result,
 the pin table and spare map comparisons among them, and `make wrap` and
 `make dropped-wrap` run the refusal counter wrap and the saturated DROPPED
 clear. `make path-groups` and `make hold-buffers` write the reports that the
 run records quote.
 
-Releases 2.0 and 2.1 are what commit 5a81522 builds and signs off; their
-views and records stay committed, and the 2.1 metal-only route is no longer
-in make or CI.
+Release 3.0 is what commit 8333995 builds and signs off, and releases 2.0
+and 2.1 are what commit 5a81522 builds; their views and records stay
+committed, and the 2.1 metal-only route is no longer in make or CI.
 
 `make signoff` builds the layout and its views, runs the whole sign-off
 (`signoff/grimsby_ifu.toml`), the checks and both wrap runs, and fails if
@@ -121,7 +134,8 @@ detailed routing and the GDS, the flow gate on slack and router violations,
 the early sign-off of the placed layout, the floorplan check, the pin order
 against the pin table, the spares against the spare map, equivalence of the
 final netlist with the RTL, the scan shift simulation, the reset X check,
-the routed-layer check, the Vt mix of every stage, both wrap runs, and the
+the routed-layer check, the Vt mix of every stage, both wrap runs, the
+memory clock gate check against a weakened enable, and the
 timing ECO stage on a damaged copy of the routed layout with the
 equivalence of its netlist. Independent steps run side by side on fixed CPU
 sets. It ends with a table of the steps and a line `N passed, M failed`.
