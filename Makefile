@@ -11,7 +11,7 @@ include flow/overflow.mk
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: all check-floorplan check-floorplan-bad check-spares check-spares-bad vt-mix gate-place gate-route early signoff-function signoff clean ready-paths path-groups hold-buffers \
-  hold-buffers-bad
+  hold-buffers-bad hold-cell-trial
 
 all: gds picture
 
@@ -87,6 +87,17 @@ hold-buffers-bad:
 	@$(CHECK) hold-buffers-bad $(HOLD_BAD)/check.log --status 1 --expect "drives nothing" -- \
 	  env HOLD_STAGE=$(HOLD_STAGE) HOLD_DESIGN=$(HOLD_BAD)/cut.def HOLD_REPORT=$(HOLD_BAD)/hold_buffers.rpt \
 	  $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+
+# the kit's hold cells in the place of every hold buffer of a routed layout, routed again
+# This is a trial of their pin access and writes no layout.
+HOLD_TRIAL_DB ?= $(BUILD_DIR)/6_route.odb
+HOLD_TRIAL_DIR = $(BUILD_DIR)/hold_cell_trial
+
+hold-cell-trial:
+	test -s $(HOLD_TRIAL_DB)
+	mkdir -p $(HOLD_TRIAL_DIR)
+	HOLD_TRIAL_DB=$(HOLD_TRIAL_DB) HOLD_TRIAL_DIR=$(HOLD_TRIAL_DIR) \
+	  $(PNR) -log $(HOLD_TRIAL_DIR)/trial.log scripts/hold_cell_trial.tcl
 
 # sign-off
 

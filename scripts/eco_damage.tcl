@@ -175,7 +175,7 @@ foreach path_end $hold_ends {
     if {![regexp {^(hold[^/]*)/([^/]+)$} $pin_name -> inst_name pin]} continue
     set inst [$block findInst $inst_name]
     set output [$inst findITerm $pin]
-    if {![$output isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![$output isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     if {[lindex $pins [expr {$index - 1}]] ne "$inst_name/A"} continue
     if {[llength [[$output getNet] getBTerms]] > 0} continue
     set delay [expr {[lindex $arrivals $index] - [lindex $arrivals [expr {$index - 1}]]}]

@@ -24,5 +24,5 @@ if {$setup_misses > 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$hold_misses > 0} {
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+  repair_hold -hold_margin $eco_hold_margin {*}$hold_options
 }

@@ -46,6 +46,9 @@ set dont_use {
   SDF*
   ICG*
 }
+# The size bar also takes the kit's hold cells. A routed trial reached every pin of theirs, so
+# hold repair alone may use them again.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set sdc_file constraints/grimsby_ifu_func.sdc
 set shift_sdc_file constraints/grimsby_ifu_shift.sdc

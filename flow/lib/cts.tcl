@@ -20,7 +20,7 @@ source $::env(FLOW_DIR)/port_clocks.tcl
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
+repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 repair_design
 detailed_placement
 check_placement

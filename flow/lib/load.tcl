@@ -79,6 +79,14 @@ proc prepare_timing {} {
   set_dont_use $dont_use
 }
 
+# hold repair with the hold cells freed for its own call
+proc repair_hold {args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
+}
+
 # detailed route between the signal layers, giving the count of violations left
 proc route_detailed {drc_report} {
   global signal_layers

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
+repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
