@@ -57,7 +57,8 @@ gate-place: $(BUILD_DIR)/4_place.odb
 	python3 scripts/flow_gate.py place $(BUILD_DIR)/4_place.log
 
 gate-route: $(BUILD_DIR)/6_final.odb
-	python3 scripts/flow_gate.py route $(BUILD_DIR)/6_route.log $(BUILD_DIR)/reports/6_final_summary.rpt
+	python3 scripts/flow_gate.py route $(BUILD_DIR)/6_route.log $(BUILD_DIR)/6_recover.log \
+	  $(BUILD_DIR)/reports/6_final_summary.rpt
 
 # failing setup ends of a stage, grouped by unit and register; like the checks below, these
 # reports read a stage as it is and never start the flow
@@ -153,7 +154,7 @@ FINAL = $(BUILD_DIR)/6_final
 SCAN_REPORT = $(BUILD_DIR)/4_place_scan_chains.rpt
 CHECK_FLOORPLAN_DEF = $(BUILD_DIR)/2_floorplan.def
 XCHECK_BENCH = tb/reset_xcheck.sv
-VT_STAGES = 4_place 5_cts 6_route 6_final
+VT_STAGES = 4_place 5_cts 6_route 6_recover 6_final
 
 NLDM = $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE,\

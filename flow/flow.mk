@@ -50,10 +50,11 @@ LATE_LIB = $(FLOW_LIB) flow/lib/report.tcl
 
 export CTS_ARGS GDS_ALLOW_EMPTY
 
-.PHONY: cts route final gds picture eco
+.PHONY: cts route recover final gds picture eco
 
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+recover: $(BUILD_DIR)/6_recover.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/$(DESIGN).png
@@ -67,7 +68,12 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl $(FLOW_DIR)/cl
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb flow/lib/route.tcl $(LATE_LIB) $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/6_route.log flow/lib/route.tcl
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb flow/lib/finish.tcl $(LATE_LIB) $(SDC_FILES)
+# sizing and threshold recovery on the routed database
+$(BUILD_DIR)/6_recover.odb: $(BUILD_DIR)/6_route.odb flow/lib/recover.tcl flow/lib/eco_common.tcl $(LATE_LIB) \
+  $(SDC_FILES)
+	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/6_recover.log flow/lib/recover.tcl
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_recover.odb flow/lib/finish.tcl $(LATE_LIB) $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/6_final.log flow/lib/finish.tcl
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/lib/merge_gds.py
@@ -78,8 +84,8 @@ $(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/6_final.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads 4 -exit flow/lib/picture.tcl \
 	  > $(BUILD_DIR)/picture.log 2>&1
 
-# timing repair on the routed database, outside the default chain
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.odb flow/lib/eco.tcl flow/lib/eco_common.tcl $(FLOW_DIR)/eco.tcl $(LATE_LIB) \
+# timing repair on the recovered database, outside the default chain
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_recover.odb flow/lib/eco.tcl flow/lib/eco_common.tcl $(FLOW_DIR)/eco.tcl $(LATE_LIB) \
   $(SDC_FILES)
 	CORNERS="$(FLOW_CORNERS)" $(PNR) -log $(BUILD_DIR)/7_eco.log flow/lib/eco.tcl
 

@@ -5,7 +5,7 @@ set source_db $::env(ECO_DAMAGE_SOURCE)
 if {![file exists $source_db]} {
   error "eco damage: no routed database $source_db"
 }
-if {[file normalize $source_db] eq [file normalize $build/6_route.odb]} {
+if {[file normalize $source_db] eq [file normalize $build/6_recover.odb]} {
   error "eco damage: the damaged copy would overwrite its source $source_db"
 }
 
@@ -285,6 +285,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
-write_db $build/6_route.odb
+write_db $build/6_recover.odb
 puts [format "eco damage: %d cells downsized, %d hold buffers removed, written to %s" \
-  [dict size $downsized] [dict size $removed] $build/6_route.odb]
+  [dict size $downsized] [dict size $removed] $build/6_recover.odb]

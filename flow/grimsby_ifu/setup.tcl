@@ -155,3 +155,19 @@ set early_least_gain 3.0
 set route_adjustment 0.25
 set route_threads $num_threads
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# recovery after routing
+# A cell is made smaller or moved to RVT only where every path through it keeps this much
+# setup slack at SS, and hold slack stays at the hold margin where it had that much.
+set recover_setup_slack 10
+set recover_hold_slack $hold_margin
+# a changed cell drives at most this share of the slew limit, so that the new wires of a
+# smaller cell do not take its loads over the limit
+set recover_slew_share 0.95
+# A smaller cell or a removed buffer leaves nets to be routed again, which cost up to 26 ps of
+# setup and 1.5 ps of hold on paths of the 3.0 layout. Such a change needs this much more
+# slack, and the stage takes back what the new route still leaves under the floors.
+set recover_reroute_margin 10
+set recover_reroute_hold_margin 3
+# rounds of buffer removal; a third round takes out about ten buffers more
+set recover_removal_rounds 3

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/lib/load.tcl
-load_stage 6_route
+load_stage 6_recover
 load_shift_mode
 prepare_timing
 source $::env(FLOW_ROOT)/lib/report.tcl

@@ -62,29 +62,19 @@ proc memory_clock_gate {iterm} {
   return NULL
 }
 
-# instances by kind
-# clock buffers are the buffers and inverters reached from a clock port through buffers,
-# inverters and clock gates
-proc instance_kinds {} {
-  set block [ord::get_db_block]
-  set clock_cells {}
-  set pending {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set bterm [$block findBTerm [get_full_name $source]]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        lappend pending [$bterm getNet]
-      }
-    }
-  }
+# buffers, inverters and clock gates reached from the given nets through such cells, each
+# with 1 for a clock gate and 0 otherwise
+proc tree_cells {nets} {
+  set cells [dict create]
+  set pending $nets
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|ICG)} $name] || [dict exists $clock_cells [$inst getName]]} continue
-      dict set clock_cells [$inst getName] [string match ICG* $name]
+      if {![regexp {^(BUF|INV|ICG)} $name] || [dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] [string match ICG* $name]
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend pending [$out getNet]
@@ -92,6 +82,29 @@ proc instance_kinds {} {
       }
     }
   }
+  return $cells
+}
+
+proc clock_source_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# instances by kind
+# clock buffers are the buffers and inverters reached from a clock port through buffers,
+# inverters and clock gates
+proc instance_kinds {} {
+  set block [ord::get_db_block]
+  set clock_cells [tree_cells [clock_source_nets]]
   set kinds [dict create logic 0 clock_buffers 0 clock_gates 0 hold_buffers 0 taps 0 fill 0 macros 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -160,6 +173,28 @@ proc threshold_mix {} {
     [expr {100.0 * [dict get $counts R] / $all}] [dict get $counts L] [dict get $counts SL]
 }
 
+# placed standard cells, fill, taps and macros aside, as sign-off counts them
+proc cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  expr {$area / ($dbu * $dbu)}
+}
+
+# leakage of the block at one corner, macros included, in watts
+proc leakage_power {corner} {
+  with_output_to_variable text [list report_power -corner $corner -digits 6]
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $text -> watts]} {
+    error "no total leakage in the power report"
+  }
+  return $watts
+}
+
 proc report_stage {stage} {
   global reports scan_enable_port
   set summary {}
@@ -185,6 +220,8 @@ proc report_stage {stage} {
     lappend summary "instances, $kind: $count"
   }
   lappend summary "threshold mix: [threshold_mix]"
+  lappend summary [format "cell area: %.1f um2" [cell_area]]
+  lappend summary [format "leakage at slow: %.4f mW" [expr {[leakage_power slow] * 1e3}]]
   lappend summary "$scan_enable_port tree: [port_tree $scan_enable_port]"
   set file [open $reports/${stage}_summary.rpt w]
   puts $file [join $summary \n]
