@@ -4,6 +4,7 @@ set source_db $::env(HOLD_TRIAL_DB)
 set out $::env(HOLD_TRIAL_DIR)
 file mkdir $out
 read_db $source_db
+prepare_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $num_threads
 set block [ord::get_db_block]
