@@ -33,7 +33,7 @@ proc scan_shift_loads {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $inst
         }
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
             lappend pending [$output getNet]
@@ -287,7 +287,7 @@ while {[llength $freed_nets] > 0} {
       incr loads
     }
   }
-  if {$loads > 0 || $driver == "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+  if {$loads > 0 || $driver == "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
     continue
   }
   foreach iterm [$driver getITerms] {
