@@ -4,7 +4,7 @@
 # runs/. It uses four threads where the stage uses eight, and gives the stage's reports.
 OVERFLOW_DIR = $(BUILD_DIR)/overflow
 OVERFLOW_REPORT = $(OVERFLOW_DIR)/6_groute_congestion_first.rpt
-OVERFLOW_LIST = runs/overflow_nets_3.0.txt
+OVERFLOW_LIST = runs/overflow_nets_3.1.txt
 
 .PHONY: overflow-nets
 

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/lib/load.tcl
 load_stage 5_cts
+load_shift_mode
 prepare_timing
 set_wire_rc -clock -layer $clock_wire_layer
 set_thread_count $num_threads
