@@ -567,3 +567,39 @@ run that decided something is in the file named in the last column.
      - 17,829
      - 82,481
      - release_3.1.rst
+   * - 3.1 overflow attempt 1: gates behind the line tops padded, four threads
+     - a02cde8 with the padding
+     - 17
+     - global route
+     - +13.3 (route stage)
+     - 0.0
+     - +10.0
+     - 149 / 91
+     - not run
+     - 17,946
+     - 83,021
+     - overflow_3.1.rst
+   * - 3.1 overflow attempt 2: placement density 0.56, four threads
+     - a02cde8 with the setting and 10ade37
+     - 17
+     - global route
+     - +22.1 (route stage)
+     - 0.0
+     - +10.2
+     - 83 / 47
+     - not run
+     - 17,819
+     - 82,390
+     - overflow_3.1.rst
+   * - 3.1 overflow attempt 3: fetch control padded, four threads
+     - a02cde8 with the padding and 10ade37
+     - 17
+     - global route
+     - +0.1 (route stage)
+     - 0.0
+     - +10.1
+     - 103 / 52
+     - not run
+     - 17,877
+     - 82,657
+     - overflow_3.1.rst
