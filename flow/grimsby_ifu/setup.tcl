@@ -109,7 +109,9 @@ set m7_offset 0.016
 set m7_reserved_phase 0
 
 # placement
-set place_density 0.62
+# At 0.62 the placer packed fetch control and the crossbar while the die's edges stayed sparse,
+# and their selects overflowed global routing. 3.1's cells take about 51% of the free area.
+set place_density 0.56
 # the steering crossbar ahead of the write-port registers overflowed global routing
 set padded_registers {u_steer.wr_data*}
 set padded_levels 3
