@@ -160,10 +160,8 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # recovery after routing
 # A cell is made smaller or moved to RVT only where every path through it keeps this much
-# setup slack at SS, and hold slack stays at the hold margin where it had that much. The floor
-# is 2 ps over the 10 ps aimed at, since sign-off read a recovered clock gate's enable 0.3 ps
-# under the flow's figure.
-set recover_setup_slack 12
+# setup slack at SS, and hold slack stays at the hold margin where it had that much.
+set recover_setup_slack 10
 set recover_hold_slack $hold_margin
 # a changed cell drives at most this share of the slew limit, so that the new wires of a
 # smaller cell do not take its loads over the limit
