@@ -124,9 +124,21 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_memory_buffer BUFx12f_ASAP7_75t_L
 set memory_buffer_gap 2.0
-# tree levels between a memory's clock buffer and the nearest register leaf; the memory's
-# clock gate hangs one level higher
-set memory_clock_levels 2
+# memory clock arrival at SS, midway between early and late, as the tree stage estimates it.
+# The plan's 238 to 240 ps are routed and extracted figures, and the tree stage's placement
+# estimate reads the memory clocks 12 to 22 ps later than that, 17 ps on average, so it aims
+# 17 ps later.
+set memory_clock_target 256.0
+set memory_clock_tolerance 2.0
+# tree nets within reach of a memory's gate, the first few tried, and the tap wire's delay per
+# um until the trials have measured it
+set memory_tap_reach 120.0
+set memory_tap_trials 4
+set memory_tap_slope 0.25
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+# The memory gates take the LVT twin of the wrapper's cell, which shortens the path from the
+# tap to the memory, so that the second tree level is early enough for every memory.
+set memory_gate_cell ICGx1_ASAP7_75t_L
 set clock_wire_layer M5
 set setup_margin 0
 # hold is repaired to 10 ps past the 8 ps uncertainty, because the repair times estimated wires
