@@ -48,9 +48,17 @@ exactly (3,258 hold buffers in the same classes, memories at 249.5 to
 299.1 ps). "After" is the flow of commit c1db703, whose scripts differ from
 those of the run in two comments only. Arrivals come from ``make
 clock-report``, hold buffers from ``make hold-buffers``, cell area from the
-final DEF without taps and fill, and slack from ``signoff run
-signoff/grimsby_ifu.toml --only timing,clocks,placement,macros`` (after)
-and the release record (before).
+final DEF without taps and fill, leakage from OpenROAD's ``report_power``
+on the routed layout with the slow Liberty and SPEF (macros included), and
+slack from ``signoff run signoff/grimsby_ifu.toml --only
+timing,clocks,placement,macros`` (after) and the release record (before).
+That sign-off run passed all ten of its checks, with a clock-pin slew of
+33.0 ps at TT against the limit of 60 ps::
+
+    PASS  slack        36 of 36 items passed, 317 s
+    PASS  clocks       16 of 16 items passed, 1445 s
+    figures: ... cell_area_um2=13679 period_ns=0.869 setup_slack_ns=0.030875 hold_slack_ns=0.009263 ...
+    SIGNOFF PARTIAL grimsby_ifu (not signed off): 10 passed; not run: lock, design, bench, ...
 
 =======================================  ==================  ==================
 figure                                   before              after
@@ -70,8 +78,10 @@ clock buffers                            1,702               1,719
 cell area (um2)                          13,714.7            13,678.7
 LVT cells, routed                        8,695               15,133
 RVT share, routed                        89.5%               81.6%
+leakage at SS, report_power (mW)         1.838               1.884
 setup at SS, func, sign-off (ps)         +29.0               +30.9
 hold at FF, both modes, sign-off (ps)    +6.3                +9.3
+port window, sign-off clocks (ps)        22.7                18.0
 fetch-buffer input setup at SS (ps)      +34.2 to +51.8      +34.1 to +49.6
 hold at FF on the memory inputs (ps)     +12.1 to +36.2      +23.3 to +57.2
 setup at SS into the gate enables (ps)   +99.9 to +368.5     +97.2 to +345.7
@@ -88,8 +98,9 @@ Two costs remain. The memories are now clocked about 50 ps ahead of the
 registers that drive their addresses. The repair after the tree turned about
 6,400 more cells to LVT, most likely on the S0 address paths, whose setup
 into the memories is as before, so the RVT share fell from 89.5% to 81.6%
-and leakage will rise. The tap buffers load the second-level nets that they
-hang on, which come 1 to 4 ps later at FF (8 ps below one of them), and the
+and leakage at SS rose by 0.046 mW to 1.884 mW, 0.004 mW inside the goal
+of 1.888 mW. The tap buffers load the second-level nets that they hang on,
+which come 1 to 4 ps later at FF (8 ps below one of them), and the
 registers' mean at FF moved 3.3 ps later. The output
 registers' hold is counted from that mean, so 50 single hold buffers came
 at the output ports.
@@ -119,8 +130,8 @@ Not run
 
 The whole sign-off (power, leakage, IR drop, routing, DRC, LVS, the bench,
 equivalence and the netlist simulations), the views, and the project's own
-checks other than the clock and hold buffer reports. The leakage against
-the goal of 1.888 mW at SS and the power on the workload are therefore
-unmeasured on this layout. A setup guard on the memory inputs that would
+checks other than the clock and hold buffer reports. The power on the
+workload and sign-off's own leakage figure are therefore unmeasured on
+this layout. A setup guard on the memory inputs that would
 spare the LVT swaps, and one shared tap buffer a memory group that would
 load the second-level nets less, were not tried.
