@@ -791,9 +791,14 @@ that each gate is enabled whenever its macro enable is 1.
 The memory clock gates leave out ``rst``. A macro holds no state that a reset
 sets, and since each gate's enable covers its macro enable at every edge,
 reset or not, an access is never left without its clock edge. In ``shift``
-mode ``scan_en`` opens every memory clock gate. Each gate stands one clock
-tree level above its macro's own clock buffer, so that the macros keep their
-clock arrival (238 to 240 ps at SS), on which the hold of their inputs rests.
+mode ``scan_en`` opens every memory clock gate. Each gate stands beside its
+macro and drives the macro's own clock buffer. It is clocked through a tap
+buffer from the inner tree net that brings the macro's clock pin nearest the
+layout flow's target at SS, so that the macros are clocked ahead of the
+registers that drive them, on which the hold of the macro inputs rests. In
+release 3.1 they arrive at 243.9 to 256.7 ps at SS, on average 22.8 ps
+ahead of the registers' mean of 274.2 ps, where release 3.0 had 238 to
+240 ps against 262.9 ps (run records, Release 3.1).
 
 
 Resets
