@@ -11,11 +11,11 @@ the route to start with none if the netlist allows it. Every run below used
 layout gave the release's floorplan, grid, placement and tree DEFs. The
 route stage on the release's tree database, and ``make overflow-nets`` on
 the rebuilt one, gave the release's two congestion reports with the same
-digests, so this layout is the starting point::
-
-    [INFO GRT-9010] 139 gcell edges exceed the adjusted capacity by 147 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (104.9, 58.1) (107.2, 60.4) um: 103% of what detailed routing can fill; 0.1% of the die is above 100%.
-    [INFO GRT-9010] 69 gcell edges exceed the adjusted capacity by 69 tracks; all have free tracks.
+digests, so this layout is the starting point. Its first global route
+exceeds the adjusted capacity on 139 gcell edges by 147 tracks, the repair's
+route on 69 edges by 69 tracks, and every such edge has free tracks below
+the adjustment. The router's lines are in the tools' log excerpts
+(``tools/logs.rst``, Release 3.1 layout).
 
 Overflow is in tracks over the adjusted capacity, at the first global route
 and after the repair on global routes. The layer split comes from the first
@@ -86,7 +86,8 @@ below.
    0.56 the first route gave 83 tracks and the repair 47 (north 40, centre
    7). Setup at the route stage rose by 9.2 ps and hold by 4.9 ps, and the
    area fell by 10 um2. It clears the centre band but leaves 40 tracks over
-   fetch control, so it is not kept.
+   fetch control. Kept for its gain in wire and timing (commit 216c802),
+   with the overflow left open.
 #. The gates within three levels ahead of every fetch-control register
    padded by one site a side with the crossbar's (16,684 gates in all),
    which gives the unit back about the room of its old multiplexers. The
@@ -122,14 +123,22 @@ and HB cells, while the project's scan chain match also follows CKINV
 cells. The reorder now follows them too (commit 10ade37). The four-thread
 rebuild above was made with that change.
 
+Final layout
+============
+
+The final 3.1 layout (eight threads, with the placement density of 0.56,
+the hold cells, the recovery stage and the memory clock taps; run records,
+Release 3.1) overflows by 92 tracks at the first global route and by 46
+after repair (87 and 45 gcell edges, all with free tracks), and detailed
+routing ends with no violation.
+
 Open
 ====
 
 None of the three attempts starts detailed routing without overflow, so the
-overflow stays open with the release's figure (147 and 69 tracks, detailed
-routing clean). Detailed routing, extraction and sign-off were not run for
-any attempt, so their router violations and routed timing are not known.
-Attempt 2 cleared the crossbar and attempt 3 halved the overflow over
-fetch control, so the two together are the next candidate, with the
+overflow stays open, at 92 and 46 tracks in the final layout. Detailed
+routing, extraction and sign-off were run only for attempt 2, in the final
+layout. Attempt 2 cleared the crossbar and attempt 3 halved the overflow
+over fetch control, so the two together are the next candidate, with the
 fetch-control padding narrowed to keep the route stage's setup. That was
 not run.
