@@ -67,7 +67,8 @@ proc recovery_options {name} {
   lmap option [lsort -integer -index 2 [lsort -integer -index 1 $options]] {lindex $option 0}
 }
 
-# cells left as they are: spares, dont_touch cells, and the trees of the clocks and of scan_en
+# cells left as they are: spares, dont_touch cells, the trees of the clocks and of scan_en, and
+# the output ports' drivers
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 set kept [tree_cells [list {*}[clock_source_nets] $scan_enable_net]]
 set scan_enable_nets [dict create [$scan_enable_net getName] 1]
@@ -81,6 +82,17 @@ dict for {name gate} $kept {
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
     dict set kept [$inst getName] 1
+  }
+}
+
+# A smaller or RVT driver at an output port meets the specification's port load, but weakens
+# the abstract's drive into a larger load at the top, so the port drivers keep their masters.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set kept [[$iterm getInst] getName] 1
+    }
   }
 }
 
