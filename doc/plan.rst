@@ -796,8 +796,8 @@ macro and drives the macro's own clock buffer. It is clocked through a tap
 buffer from the inner tree net that brings the macro's clock pin nearest the
 layout flow's target at SS, so that the macros are clocked ahead of the
 registers that drive them, on which the hold of the macro inputs rests. In
-release 3.1 they arrive at 243.9 to 256.7 ps at SS, on average 22.8 ps
-ahead of the registers' mean of 274.2 ps, where release 3.0 had 238 to
+release 3.1 they arrive at 243.8 to 257.0 ps at SS, on average 22.9 ps
+ahead of the registers' mean of 274.1 ps, where release 3.0 had 238 to
 240 ps against 262.9 ps (run records, Release 3.1).
 
 

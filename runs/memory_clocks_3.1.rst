@@ -135,3 +135,17 @@ workload and sign-off's own leakage figure are therefore unmeasured on
 this layout. A setup guard on the memory inputs that would
 spare the LVT swaps, and one shared tap buffer a memory group that would
 load the second-level nets less, were not tried.
+
+In the release layout
+=====================
+
+Merged with the hold cells, the recovery stage and the placement density of
+0.56 (run records, Release 3.1), the same target gives memories at 243.8 to
+257.0 ps at SS (mean 251.2 ps) against the registers' mean of 274.1 ps, so
+they lead the registers by 22.9 ps on average, as in 3.0 (238 to 240 ps
+against 262.9 ps). The stage's estimate read them 0 to 12 ps later than the
+routed extraction there (6.2 ps on average), against 12 to 22 ps on the
+first 3.1 placement, so the plan's 238 to 240 ps is missed by 6 to 19 ps.
+161 hold buffers stand on macro inputs (chains of one, and one of two), and
+the whole layout has 2,155. The extra LVT cells of the change alone went
+back to RVT in the recovery stage (95.1% RVT routed).

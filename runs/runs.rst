@@ -603,3 +603,63 @@ run that decided something is in the file named in the last column.
      - 17,877
      - 82,657
      - overflow_3.1.rst
+   * - 3.1 memory clock taps, four threads
+     - c1db703
+     - 17
+     - final, sign-off timing, clocks, placement and macros
+     - +16.7 (sign-off +30.9)
+     - 0.0
+     - +9.6 (sign-off +9.3)
+     - 127 / 60
+     - 0
+     - 17,793
+     - 82,190
+     - memory_clocks_3.1.rst
+   * - 3.1 hold cells and recovery stage on f278ec6's placement
+     - 191f608
+     - 17
+     - GDS, sign-off timing, clocks and power
+     - +4.1 (sign-off +10.6)
+     - 0.0
+     - +8.8 (sign-off +8.6)
+     - 165 / 103
+     - 0
+     - 17,581
+     - 80,924
+     - recover_3.1.rst
+   * - 3.1 placement density 0.56 and recovery, 10 ps floor
+     - 216c802
+     - 17
+     - GDS, sign-off slack and power
+     - +10.0 (sign-off +9.7)
+     - 0.0
+     - +8.8 (sign-off +8.4)
+     - 83 / 57
+     - 0
+     - 17,540
+     - not recorded
+     - recover_3.1.rst
+   * - 3.1 placement density 0.56 and recovery, 12 ps floor
+     - a977094
+     - 17
+     - GDS, sign-off slack
+     - +12.0 (sign-off +7.8)
+     - 0.0
+     - +8.9 (sign-off +8.4)
+     - 83 / 57
+     - 0
+     - 17,541
+     - not recorded
+     - recover_3.1.rst
+   * - release 3.1 final layout
+     - d29fc2c
+     - 17
+     - GDS, whole sign-off
+     - +10.0 (sign-off +8.5)
+     - 0.0
+     - +8.4 (sign-off +6.2)
+     - 92 / 46
+     - 0
+     - 17,533
+     - 80,600
+     - release_3.1.rst
