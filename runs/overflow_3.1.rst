@@ -15,7 +15,7 @@ digests, so this layout is the starting point. Its first global route
 exceeds the adjusted capacity on 139 gcell edges by 147 tracks, the repair's
 route on 69 edges by 69 tracks, and every such edge has free tracks below
 the adjustment. The router's lines are in the tools' log excerpts
-(``tools/logs.rst``, Release 3.1 layout).
+(Log excerpts, section Release 3.1 layout).
 
 Overflow is in tracks over the adjusted capacity, at the first global route
 and after the repair on global routes. The layer split comes from the first

@@ -4,18 +4,22 @@ Release 3.1: power and area recovery at 1.15 GHz
 
 Release 3.1 is release 3.0's block at the same 0.869 ns grade, in the same
 outline, pins, macro places and spare grid, with the memories and the
-enable-loaded registers clock-gated. The merged layout was built from
-commit f278ec6 with eight threads and signed off by the whole sign-off run
-(``signoff run signoff/grimsby_ifu.toml --record``)::
+enable-loaded registers clock-gated, hold cells allowed, and cells sized
+down and taken back to RVT after routing. The release layout is the flow of
+commit d29fc2c, built with eight threads. Its whole sign-off run
+(``signoff run signoff/grimsby_ifu.toml --record``, 2,106 s on eleven
+CPUs) ended in ``SIGNOFF PASS grimsby_ifu: 29 passed`` (not applicable:
+frozen, antenna, levels, faults, record) and wrote ``runs/signoff.csv``.
 
-    PASS  power        4 of 4 items passed, 1510 s
-    PASS  goals        7 of 7 items passed, 0 s
-    figures: ... cell_area_um2=13715 ... power_mw=75.428 ... setup_slack_ns=0.028979 hold_slack_ns=0.006302
-    SIGNOFF PASS grimsby_ifu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+The project's checks (``make checks``), both wrap runs and ``make
+hold-buffers`` passed on the same layout. The release run from a clean
+checkout is in section Release sign-off.
 
-The project's checks (``make checks``) and both wrap runs passed on the same
-layout. The release run from a clean checkout is in section Release
-sign-off.
+A first 3.1 layout, built from commit f278ec6 at a placement density of
+0.62 without the recovery stage, was signed off at commit acce90c with
+75.43 mW and 13,714.7 um2 (column "3.1 first" below). It is superseded by
+the release layout, which adds the recovery stage, the hold cells, the
+placement density of 0.56 and the memory clock taps, and is not a release.
 
 Power table of 3.0
 ==================
@@ -42,7 +46,8 @@ uW.
 Changes
 =======
 
-Each change was placed and routed on its own before it was merged.
+Each change was placed and routed on its own before it was merged. The
+first three are those of the first 3.1 layout.
 
 Memory clock gates (review row J1). Each fetch-buffer memory's clock and
 each literal-store memory's read and write clocks stand behind a gate of
@@ -63,132 +68,192 @@ access, so it is an estimate.
 
 Register clock gates. 149 gates on the enable-loaded groups of fetch
 control, the CSR, the refusal counters and decode (Grimsby-IFU
-Specification, section Clock gates; ``runs/register_gates.rst``). Alone,
+Specification, section Clock gates; run records, Release 3.1: register
+clock gates). Alone,
 they gave 97.65 mW and 14,000.7 um2 in a four-thread trial.
 
-Flow (``runs/flow_3.1.rst``). The flow's functional session holds
+Flow (run records, Release 3.1: flow modes, memory clock gates and port
+register clocks). The flow's functional session holds
 ``scan_en`` at 0 as sign-off does, and a shift mode from placement on
 times ``scan_en`` and repairs hold on the shift paths. ``scan_en`` is
 buffered by place, 32 pins a buffer: 662 buffers in 7 levels, against 1,252
 in 11 levels in 3.0. The flow's routed setup figure now agrees with
-sign-off's, and the pending row for its -16.2 ps is gone. The memory gates
-hang on the register tree three levels above the nearest leaf, beside their
-memories, each driving a buffer at the memory's pins. The registers that
+sign-off's, and the pending row for its -16.2 ps is gone. In the first 3.1
+layout the memory gates hung on the register tree three levels above the
+nearest leaf, beside their memories, each driving a buffer at the memory's
+pins; the memory clock taps below replace that. The registers that
 capture the slow inputs may hang on a buffer of their own above their leaf
 (at most 20 ps early).
 
-Sizing and Vt recovery after routing were worked on as a stage of their
-own on 3.0's routed layout, where they took 233 um2 and 0.085 mW of SS
-leakage off with setup kept at 10 ps, but the stage was not finished in
-time for the release run and is not in this release.
+Hold cells (review row J2). The kit's HB1 to HB4 hold cells are allowed to
+hold repair alone after ``make hold-cell-trial`` swapped every hold buffer
+of the first 3.1 route (3,258) and of 3.0's route (2,616) for them in place
+and rerouted their nets with no router or antenna violation (commit
+7864b83; run records, Release 3.1: sizing and Vt recovery, hold cells).
+
+Recovery stage. ``make recover`` runs after routing and before the finish
+and timing ECO stages (commit 9300a32). It takes out repair buffers,
+downsizes cells and takes them back to RVT wherever setup keeps 10 ps at
+SS and hold keeps its margin, in both modes, then routes the changed nets
+again. On the first 3.1 layout's placement it moved 2,230 cells to RVT,
+made 4,448 smaller and took out 894 buffers, for 13,467.0 um2 and 74.79 mW
+(same record). It leaves the 636 drivers of output ports as repair sized
+them (commit d29fc2c): a smaller or RVT driver still meets the port load of
+the specification, but the Liberty abstract then drives a larger load at
+the top much more slowly, and the rise transition of ``q_exp_valid`` at
+the table's largest load had moved by 317 ps against the first 3.1
+abstract. With the drivers kept it moves by 89 ps.
+
+Placement density 0.56 (commit 216c802). At 0.62 the placer filled fetch
+control and the steering crossbar to the target while the die's edges
+stayed sparse, and global routing overflowed over both. At 0.56 the first
+global route, four threads, exceeded the adjusted capacity by 83 tracks
+against 147, the route stage's setup rose by 9.2 ps and its hold by 4.9 ps
+(run records, Release 3.1: global-route overflow).
+
+Memory clock taps (commit c1db703). With the 149 register gates the tree's
+levels differed by up to 50 ps between branches, and memory gates hung a
+fixed three levels above the nearest leaf came out at 249.5 to 299.1 ps at
+SS, behind the registers' mean of 288.6 ps, with 306 hold buffers on the
+macro inputs. The tree stage now times each memory's clock pin and clocks
+its gate through a tap buffer from the inner tree net that brings the pin
+nearest its target. Alone, on the first 3.1 placement, the memories came to
+234.5 to 250.5 ps with no hold buffer on their inputs and 2,582 in all
+(run records, Release 3.1: memory clock arrival at SS).
+
+Attempts taken back
+-------------------
+
+* A recovery floor of 12 ps instead of 10 (commit a977094): the flow read
+  +12.0 ps, sign-off +7.8 ps against +9.7 ps with the 10 ps floor, since
+  sign-off's extraction differs from the flow's net by net. Reverted in
+  commit f7aa0d5.
+* Two placement attempts against the overflow, padding the gates behind
+  the line-top registers (overflow 149 and 91 tracks) and padding all of
+  fetch control (route stage setup +0.1 ps) (run records, Release 3.1:
+  global-route overflow).
+* Three ways of hanging the memory gates: straight on tree nets within 40
+  um (not routed, fetch buffers at 310 to 360 ps), within 120 um (3,197
+  hold buffers) and tap buffers unlegalized (2,735) (run records, Release
+  3.1: memory clock arrival at SS).
 
 Before and after
 ================
 
-3.0 is the release layout of commit 8333995, 3.1 the merged layout of commit
-f278ec6, each from its whole sign-off run. Cell counts, hold buffers and the
-Vt mix come from the flow's reports and ``make hold-buffers``,
-utilization from ``make check-floorplan``, leakage from the Liberty
-abstracts. Sign-off's power corner is TT.
+3.0 is the release layout of commit 8333995, "3.1 first" the layout of
+commit f278ec6 and 3.1 the release layout of commit d29fc2c, each from its
+whole sign-off run. Cell counts, hold buffers and the Vt mix come from the
+flow's reports and ``make hold-buffers``, utilization from ``make
+check-floorplan``, leakage at SS and FF from the Liberty abstracts, clock
+arrivals from ``make clock-report``. Sign-off's power corner is TT.
 
-====================================  ==========  ==========
-figure                                3.0         3.1
-====================================  ==========  ==========
-workload power (mW)                   110.35      75.43
-macros, estimate (mW)                 69.32       48.09
-outside the macros (mW)               41.03       27.34
-clock (mW)                            9.32        6.51
-sequential (mW)                       21.55       10.88
-combinational (mW)                    10.16       9.94
-leakage at TT (mW)                    1.584       1.577
-leakage at SS, abstract (mW)          1.888       1.837
-leakage at FF, abstract (mW)          1.565       1.562
-cell area (um2)                       14,275.6    13,714.7
-synthesized cells                     76,620      69,924
-clock gates                           178         375
-clock buffers                         1,382       1,702
-hold buffers                          2,616       3,258
-setup at SS, func (ps)                +18.5       +29.0
-hold at FF, both modes (ps)           +5.8        +6.3
-setup at SS, shift (ns)               +4.69       +4.67
-port registers from the mean (ps)     20.3        22.7
-register mean arrival at SS (ps)      262.9       288.3
-RVT share, routed                     81.3%       89.5%
-utilization at the floorplan          56.9%       54.9%
-utilization, routed                   60.8%       59.0%
-static IR drop                        1.78%       1.25%
-router violations                     0           0
-====================================  ==========  ==========
+====================================  ==========  ==========  ==========
+figure                                3.0         3.1 first   3.1
+====================================  ==========  ==========  ==========
+workload power (mW)                   110.35      75.43       74.75
+macros, estimate (mW)                 69.32       48.09       48.09
+outside the macros (mW)               41.03       27.34       26.66
+clock (mW)                            9.32        6.51        6.52
+sequential (mW)                       21.55       10.88       10.97
+combinational (mW)                    10.16       9.94        9.17
+leakage at TT (mW)                    1.584       1.577       1.571
+leakage at SS, abstract (mW)          1.888       1.837       1.786
+leakage at FF, abstract (mW)          1.565       1.562       1.559
+cell area (um2)                       14,275.6    13,714.7    13,419.2
+synthesized cells                     76,620      69,924      69,924
+clock gates                           178         375         375
+clock buffers                         1,382       1,702       1,586
+hold buffers                          2,616       3,258       2,155
+setup at SS, func (ps)                +18.5       +29.0       +8.5
+hold at FF, both modes (ps)           +5.8        +6.3        +6.2
+setup at SS, shift (ns)               +4.69       +4.67       +4.65
+port registers from the mean (ps)     20.3        22.7        19.5
+register mean arrival at SS (ps)      262.9       288.3       274.1
+memory clocks at SS (ps)              238 to 240  249.5 to    243.8 to
+                                                  299.1       257.0
+RVT share, routed                     81.3%       89.5%       95.1%
+utilization at the floorplan          56.9%       54.9%       54.9%
+utilization, routed                   60.8%       59.0%       58.0%
+overflow, first route / repair        69 / 54     147 / 69    92 / 46
+static IR drop                        1.78%       1.25%       1.25%
+router violations                     0           0           0
+====================================  ==========  ==========  ==========
 
-The power outside the macros fell by 33.4%, against the goal of 5%, and the
-workload power by 31.6%. Most of the sequential power went with the gated
-groups, the clock power with the ``scan_en`` tree's effect on the tree
-builder and with the gated leaves. The power table of the 3.1 layout is
-``runs/power_table_3.1.txt``. Cell area fell by 561 um2, mostly through the
-multiplexers that the exact gate enables removed and the smaller
-``scan_en`` tree. The utilization at the floorplan is 1.1 points above the
-check's lower edge, from the smaller netlist alone.
+The power outside the macros fell by 35.0%, against the goal of 5%, and the
+workload power by 32.3%, against 5%. Most of the sequential power went with
+the gated groups, the clock power with the ``scan_en`` tree's effect on the
+tree builder and with the gated leaves. Against the first 3.1 layout the
+combinational power fell by 0.77 mW, with the recovery stage's smaller
+cells. Cell area fell by 856 um2 against 3.0, 187 um2 of it in the recovery
+stage of the release layout, and leakage at SS by 0.102 mW. The power table
+of the release layout is ``runs/power_table_3.1.txt``. The setup slack fell
+to +8.5 ps, since the recovery stage spends slack down to its floor of 10
+ps, judged in the flow's timer (section Open).
 
 Hold buffers by class
 =====================
 
-``make hold-buffers`` on the 3.1 layout::
+``make hold-buffers`` on the release layout::
 
-    6_final: 3258 hold buffers in 1966 chains
+    6_final: 2155 hold buffers in 1671 chains
+    by the pins that its chain reaches: macro 161, register 1750, other logic 189, output port 62 (a chain may reach several)
     class                     buffers   chains   chains by length (length:count)
-    macro inputs                  306      265   1:227 2:35 3:3
-    port-register inputs         1639      658   1:200 2:79 3:255 4:114 5:9 6:1
-    other register inputs        1088      881   1:718 2:120 3:42 4:1
-    output ports                    1        1   1:1
-    other logic                   224      161   1:98 2:63
-    hold buffers: 3258, 0 within 40 ps of setup
+    macro inputs                  161      160   1:159 2:1
+    port-register inputs          964      572   1:291 2:182 3:95 4:4
+    other register inputs         885      799   1:720 2:72 3:7
+    output ports                   62       62   1:62
+    other logic                    83       78   1:73 2:5
+    hold buffers: 2155, 49 within 40 ps of setup
 
 3.0 had 64 on macro inputs, 1,442 on port-register inputs (128 chains of
 four or more), 1,089 on other register inputs, 2 at output ports and 19 on
-other logic. Each flow change alone lowered the total (2,229 with the
-``scan_en`` change, 2,659 with all flow changes on the memory-gate RTL,
-``runs/flow_3.1.rst``), but the merged layout has 642 more than 3.0. The
-register gates of fetch control put 149 more gated branches on the tree,
-its mean arrival rose from 262.9 to 288.3 ps, and a gate hung a fixed three
-levels above the leaf no longer lands ahead of the registers: the memories
-are clocked at 249.5 to 299.1 ps at SS against the registers' 288.6 ps mean
-(``make clock-report``), so hold into the later ones is met by buffers
-again. The port-register rule moved 64 pins 5.7 to 14.1 ps early, and the
-port-register chains of four or more are 124 against 128. The kit's HB
-hold cells passed a pin-access trial on 3.0's routed layout (all 2,616 hold
-buffers swapped in place and their 4,203 nets rerouted, with no router or
-antenna violation), but they are not used in this release. These are listed
-open.
+other logic, 2,616 in all, and the first 3.1 layout 3,258. The release
+layout has 2,155. The memory clock taps bring the memories back ahead of
+the registers, so 161 buffers feed macro pins against 306. The port
+registers lie within 19.5 ps of the register mean at SS (sign-off
+``clocks``), and the port-register chains of four or more are 4
+against 128 in 3.0: hold repair now uses the HB cells, which alone took
+them from 124 to 1 on the first 3.1 placement (run records, Release 3.1:
+sizing and Vt recovery, hold cells). The output ports took 62 buffers
+against 1, as in the memory clock taps' own run, where the tap buffers'
+loads made the registers' mean at FF later, from which the output
+registers' hold is counted. Hold at FF is met in both modes in sign-off
+(+6.2 ps).
 
 Worst paths
 ===========
 
-From sign-off's timing reports of the 3.1 layout:
+From sign-off's timing reports of the release layout:
 
 ======  ======  ======  ========  =============================================
 mode    check   corner  slack     path
 ======  ======  ======  ========  =============================================
-func    setup   SS      +29.0 ps  ``q_exp_ready`` to the exp queue head's gate
-func    hold    FF      +6.3 ps   ``u_fetch_buffer1.bundle[8]`` to wave 28's
-                                  ``redirect_pc[36]`` (scan input)
-func    setup   FF      +183 ps   ``redir_valid`` to ``redir_ready``
-shift   setup   SS      +4.67 ns  ``scan_in[9]`` into the literal store
-shift   hold    FF      +6.3 ps   as in func
+func    setup   SS      +8.5 ps   ``q_sfu_ready`` to the ``sfu`` queue head's
+                                  gate (``u_queue_sfu.u_head_gate.u_icg``)
+func    hold    FF      +6.2 ps   ``scan_in[5]`` to the CSR's
+                                  ``g_slots[1].count[30]``
+func    setup   FF      +175 ps   ``redir_valid`` to ``redir_ready``
+func    hold    SS      +37.2 ps  wave 14's ``prs_l1_q`` to its ``pc[2]``
+shift   setup   SS      +4.65 ns  ``u_literal_store0.lit_resp_valid`` to
+                                  ``scan_out[0]``
+shift   hold    FF      +6.2 ps   as in func
 ======  ======  ======  ========  =============================================
+
+The second path at SS, ``q_sfu_ready`` into the ``sfu`` queue's
+``q_valid``, has +11.9 ps. Both start at the queue's ready input, whose
+budget the SDC sets, and end in the same queue.
 
 Global-route overflow
 =====================
 
-The smaller netlist did not clear it. The first global route exceeds the
-adjusted capacity on 139 gcell edges by 147 tracks (M6 63, M4 55, M2 28),
-and 69 tracks remain after repair (3.0: 69 and 54). All edges have free
-tracks, and detailed routing ends with no violation::
-
-    [INFO GRT-9010] 139 gcell edges exceed the adjusted capacity by 147 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (104.9, 58.1) (107.2, 60.4) um: 103% of what detailed routing can fill; 0.1% of the die is above 100%.
-    [INFO GRT-9010] 69 gcell edges exceed the adjusted capacity by 69 tracks; all have free tracks.
-
-No new attempt at it was made in this release, so it stays open as in 3.0.
+The smaller netlist with the placement density of 0.56 did not clear it.
+The release layout's first global route exceeds the adjusted capacity on 87
+gcell edges by 92 tracks, and 46 tracks on 45 edges remain after repair
+(first 3.1 layout: 147 and 69, 3.0: 69 and 54). Every such edge has free
+tracks below the adjustment, and detailed routing ends with no violation.
+The router's lines are in the tools' log excerpts (Log excerpts, section
+Release 3.1 layout). Three attempts were made, one kept (run records,
+Release 3.1: global-route overflow); the overflow stays open.
 
 Function
 ========
@@ -210,28 +275,50 @@ Layout
 Release sign-off
 ================
 
-A fresh clone of the repository with an empty ``build/`` built the layout
-and its views with eight threads at commit f278ec6 (``make all views``).
-The clone then moved to commit acce90c, whose changes since f278ec6 are the
-recorded figures (``runs/signoff.csv``), the power table of 3.1, a CI step and
-the specification's text, none of them an input of the layout, and ran
-``make signoff``, which found the layout and views up to date and ran the
-whole sign-off, the project's checks and both wrap runs::
+A fresh clone of commit 722b02e with an empty ``build/`` ran ``make
+signoff``, with eight threads on eleven CPUs (``taskset -c 0-10``). It
+built the layout from synthesis and its views, ran the whole sign-off, the
+project's checks and both wrap runs::
 
+    PASS  mutants      2 of 2 items passed, 2921 s
+    PASS  clocks       16 of 16 items passed, 4467 s
     PASS  goals        7 of 7 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
+    figures: ... cell_area_um2=13419 ... power_mw=74.754 period_ns=0.869 setup_slack_ns=0.00846 hold_slack_ns=0.006162 ...
     SIGNOFF PASS grimsby_ifu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-    make signoff rc 0 seconds 2332
+    make signoff rc 0 seconds 7050
 
 Lock is not applicable outside the working tree, where ``signoff lock``
-passes. The final DEF (md5 cafa1742) equals that of the recorded run, and
-the five views that it built equal the committed ``views/3.1/`` byte for
-byte. Release 3.1 is commit acce90c.
+passes. No project check failed. The final DEF (md5 0ba860e4) equals that of
+the recorded run, and the five views that it built equal the committed
+``views/3.1/`` byte for byte; the LEF, pin order and spare map equal
+``views/3.0/``'s. The flow took 27 minutes, 16 of them in the recovery
+stage, and the sign-off 75 minutes, most of it in its ``clocks`` check. A
+continuous-integration run of the same commit shared the machine during
+its last 21 minutes. Commits after 722b02e change only records and
+documents. Release 3.1 is commit 722b02e.
+
+Open
+====
+
+* Sign-off reads setup at SS at +8.5 ps, under the 10 ps that the recovery
+  stage keeps. The stage judges its floor in the flow's timer on the flow's
+  extraction, which reads the worst path (``q_sfu_ready`` into the ``sfu``
+  queue head's gate) at +10.0 ps. Sign-off's extraction differs from the
+  flow's net by net, so a higher floor did not carry over (+12 ps in the
+  flow gave +7.8 ps in sign-off). The limit, 0 ps, is met.
+* The memories arrive at 243.8 to 257.0 ps at SS, 6 to 19 ps later than the
+  plan's 238 to 240 ps. The tree stage's estimate read them 0 to 12 ps late
+  against the routed extraction on the release placement, against 12 to 22
+  ps on the first 3.1 placement for which its target of 256 ps was set.
+  They still lead the registers by 22.9 ps on average, as in 3.0.
+* Global routing overflows by 92 and 46 tracks before detailed routing.
+* Two mutants survive in fetch control (section Function).
 
 What was not run
 ================
 
-The sizing and Vt recovery stage and the HB hold cells on the 3.1 layout,
-and another overflow attempt. Flat chip timing with the block. The macros' views are
+Flat chip timing with the block. The combined overflow attempt (density
+0.56 with fetch control padded more narrowly). The macros' views are
 typical-only, so the macro power, IR drop and every path through a memory
 are estimates.
