@@ -672,11 +672,12 @@ The plan was fixed before the work was filed.
        known from registers, and the PC keeps its select.
      - Power table of 3.0 and sign-off's power split of 3.1 (run records,
        Release 3.1): macros 69.3 to 48.1 mW (estimate), outside the macros
-       41.0 to 27.3 mW. RTL assertions on every memory gate, seen to fire
+       41.0 to 26.7 mW. RTL assertions on every memory gate, seen to fire
        in ``make clock-gate-bad``. Hold at FF on memory inputs and setup at
-       SS into the gates' enables in the flow's memory clock report, sign-off
-       ``slack`` (+29.0 ps setup, +6.3 ps hold), and the revision 2 testbench
-       (sign-off ``bench`` and ``gatesim``)
+       SS into the gates' enables in the memory clock record (run records,
+       Release 3.1: memory clock arrival at SS), sign-off ``slack`` (+8.5 ps
+       setup, +6.2 ps hold), and the revision 2 testbench (sign-off
+       ``bench`` and ``gatesim``)
    * - J2
      - One tree level is 15 to 17 ps at SS and about 10 ps at FF, while a
        chain of four hold buffers on ``redir_pc[42]`` or ``ic_fill_valid``
@@ -691,9 +692,11 @@ The plan was fixed before the work was filed.
        chain. Hold at FF is rechecked where gating removes a multiplexer.
        The HB cells may be allowed alone after a pin-access trial. The area
        goal rests on sizing and on the multiplexers that gating removes.
-     - ``make hold-buffers`` by class before and after, sign-off ``clocks``
-       (port registers 22.7 ps from the mean) and ``slack`` at FF, and the
-       cell area figure (13,714.7 um2, from the gates' multiplexers and the
-       smaller ``scan_en`` tree). The hold buffers rose to 3,258 in the
-       merged layout, and the HB trial was not run (run records, Release
-       3.1), so J2 stays open in part
+     - ``make hold-buffers`` by class before and after: 2,155 hold buffers
+       against 2,616 in 3.0, with 4 port-register chains of four against
+       128 of four or more. Sign-off ``clocks`` (port registers 19.5 ps from
+       the mean) and ``slack`` at FF (+6.2 ps), ``make hold-cell-trial``
+       (all hold buffers swapped for HB cells and rerouted with no
+       violation), and the cell area figure (13,419.2 um2, from the gates'
+       multiplexers, the smaller ``scan_en`` tree and the recovery stage)
+       (run records, Release 3.1)

@@ -769,18 +769,19 @@ Release 3.1
 ===========
 
 Release 3.1 is release 3.0's block with its memories and enable-loaded
-registers clock-gated, at the same 0.869 ns grade (run records, Release
-3.1). Its LEF abstract, pin order and spare map equal 3.0's byte for byte,
-so it drops into 3.0's slot, and its Liberty abstracts at SS and FF are
-new. Its views are committed under ``views/3.1/``.
+registers clock-gated, sized down and taken back to RVT after routing, at
+the same 0.869 ns grade (run records, Release 3.1). Its LEF abstract, pin
+order and spare map equal 3.0's byte for byte, so it drops into 3.0's slot,
+and its Liberty abstracts at SS and FF are new. Its views are committed
+under ``views/3.1/``.
 
 Clocks
-  The tree carries 375 clock gates against 178. The ``core_clk`` registers'
-  mean arrival at SS is 288.3 ps (3.0: 262.9 ps) and the port registers lie
-  within 22.7 ps of it (limit 43.5 ps). ``axi_clk`` arrives at 278.3 ps at
-  SS. The memory clocks arrive at 249.5 to 299.1 ps at SS, from their gates'
-  buffers. A top that balanced its own tree to 3.0's insertion sees the
-  block's registers about 25 ps later.
+  The ``core_clk`` registers' mean arrival at SS is 274.1 ps (3.0: 262.9
+  ps) and the port registers lie within 19.5 ps of it (limit 43.5 ps).
+  ``axi_clk`` arrives at 255.5 ps at SS. The memory clocks arrive at 243.8
+  to 257.0 ps at SS (mean 251.2 ps), through their gates and a tap buffer
+  each, against 238 to 240 ps in 3.0. A top that balanced its own tree to
+  3.0's insertion sees the block's registers about 11 ps later.
 
 Registers and function
   Revision 2, with every cycle of Ports and Registers. ``ic_req_addr`` and
@@ -792,23 +793,33 @@ Scan
   gate is open in shift.
 
 Timing arcs
-  Against 3.0, 2,238 of 4,472 tables at SS moved by more than 10 ps at some
-  point of the table, the largest by 71 ps. At the middle of the tables at
-  SS, the setup of ``ic_fill_data`` fell by up to 54 ps and of
-  ``ic_fill_valid`` by 71 ps, because the fill registers lost their hold
-  multiplexers, and their hold rose by up to 45 ps. The redirect inputs'
-  setup fell by up to 38 ps and their hold rose by up to 34 ps. Clock to
-  output rose by up to 48 ps on ``ic_req_addr``, 44 ps on the literal
-  response data, 27 ps on the queue data and 68 ps on ``s_axi_rvalid``, with
-  the later tree. The block's port budgets hold in sign-off in every mode.
+  Against 3.0, 1,851 of 4,472 tables at SS moved by more than 10 ps at some
+  point of the table (1,595 at the middle of the table), the largest by
+  254.8 ps. At the middle of the tables at SS:
+
+  * Clock to output of ``s_axi_bvalid``, ``s_axi_arready``,
+    ``s_axi_awready`` and ``s_axi_wready`` rose by 157 to 170 ps. The
+    recovery after routing downsized the chain that fans the AXI reset
+    synchroniser out to these outputs' registers, which the 1.738 ns
+    period leaves room for; the AXI port budgets hold in sign-off.
+  * Clock to output of the literal response data rose by up to 125 ps.
+  * The setup of ``ic_fill_data`` moved by -121 to +30 ps and of
+    ``ic_fill_valid`` by -115 and -94 ps, since the fill registers lost
+    their hold multiplexers and their hold buffers were redone.
+  * The setup of the redirect inputs fell by 12 to 87 ps and their hold
+    rose by 8 to 74 ps.
+
+  The block's port budgets hold in sign-off in every mode. A top that kept
+  3.0's margins on these arcs should be timed again with the 3.1 views.
 
 Power and leakage
-  The workload power is 75.4 mW against 110.3 mW, 27.3 mW of it outside the
-  macros against 41.0 mW. The macro part (48.1 mW against 69.3) rests on
-  the abstract macro views, which charge an idle clock edge as much as an
-  access. The Liberty abstracts give 1.837 mW of leakage at SS and 1.562 mW
-  at FF, against 1.888 mW and 1.565 mW for 3.0, and the RVT share of the
-  routed cells is 89.5% (81.3% in 3.0). All are estimates.
+  The workload power is 74.75 mW against 110.35 mW, 26.66 mW of it outside
+  the macros against 41.03 mW (35.0% less). The macro part (48.09 mW
+  against 69.32) rests on the abstract macro views, which charge an idle
+  clock edge as much as an access. The Liberty abstracts give 1.786 mW of
+  leakage at SS and 1.559 mW at FF, against 1.888 mW and 1.565 mW for 3.0,
+  and the RVT share of the routed cells is 95.1% (81.3% in 3.0). All are
+  estimates.
 
 Open items
 ==========

@@ -18,8 +18,9 @@ Release 3.1 keeps release 3.0's grade (``core_clk`` 0.869 ns, ``axi_clk``
 its LEF abstract, pin order and spare map equal 3.0's byte for byte. Its
 memory clocks and enable-loaded register groups are clock-gated
 (Grimsby-IFU Specification, sections Memory clocks, Clock gates and Release
-3.1 power changes), and the flow times ``scan_en`` as sign-off does. The
-workload power is 75.4 mW against 110.3 mW and the cell area 13,714.7 um2
+3.1 power changes), the flow times ``scan_en`` as sign-off does, and a
+stage after routing sizes cells down and takes them back to RVT. The
+workload power is 74.75 mW against 110.35 mW and the cell area 13,419.2 um2
 against 14,275.6 um2. The README gives its targets and results and its open
 items, the run records (Release 3.1: power and area recovery at 1.15 GHz)
 the runs, and the integration notes (section Release 3.1) what an
