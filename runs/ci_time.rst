@@ -397,3 +397,40 @@ was stopped by hand in its first minute with its output going to the same
 file, and its last lines are mixed into the console log of the run above. The function sign-off on four CPUs sets
 the time, and the run meets the aim of 30 minutes. Its final DEF (md5
 cafa1742) equals the release layout's.
+
+Release 3.1 layout
+==================
+
+The recovery stage after routing is in the layout lane from release 3.1's
+layout on. A fresh clone of commit 722b02e ran ``bash .ci/run`` with an
+empty HOME while the release run (``make signoff``) shared the machine in
+its first 21 minutes. All 22 steps passed in 2,381 s, over the aim: the
+function sign-off on four CPUs took 1,879 s (1,142 s for aa950eb), and the
+flow 1,586 s.
+
+Commit 184ce47 gives the function and early sign-offs six CPUs instead of
+four, since CPUs 12 to 14 idled beside them, and runs the ECO stage on four
+CPUs beside the routed checks instead of ahead of them. A fresh clone of it
+ran alone on the machine, with an empty HOME. The step results, from the
+clone's ``build/ci/*.result``::
+
+  function         passed          0     1245
+  place            passed          0       88
+  early            passed       1245      405
+  flow             passed         88     1509
+  eco              passed       1597      124
+  routed-layers    passed       1654      204
+  eco-equivalence  passed       1723       82
+  wall time: 1858 s
+  failed steps: none
+  22 passed, 0 failed
+
+Its final DEF (md5 0ba860e4) equals the release layout's. The run took 31
+minutes, 58 s over the aim of 30. The layout lane sets the time now: the
+flow took 1,509 s, of which the recovery stage took 15 minutes (its sizing
+step 721 s in one thread), where the stage's record measured about six
+minutes on the machine of the earlier runs. The same whole sign-off
+took 2,106 s there and about 4,470 s in the release run on this machine,
+so this machine runs these steps at about half that speed. The routed
+checks wait behind the ECO stage and the first checks of their lane; the
+CI aim is listed open.

@@ -294,9 +294,9 @@ the recorded run, and the five views that it built equal the committed
 ``views/3.1/`` byte for byte; the LEF, pin order and spare map equal
 ``views/3.0/``'s. The flow took 27 minutes, 16 of them in the recovery
 stage, and the sign-off 75 minutes, most of it in its ``clocks`` check. A
-continuous-integration run of the same commit shared the machine during
-its last 21 minutes. Commits after 722b02e change only records and
-documents. Release 3.1 is commit 722b02e.
+continuous-integration run of the same commit shared the machine during its
+last 21 minutes. Commits after 722b02e change only records, documents and
+CI's CPU sets (commit 184ce47). Release 3.1 is commit 722b02e.
 
 Open
 ====
@@ -314,6 +314,8 @@ Open
   They still lead the registers by 22.9 ps on average, as in 3.0.
 * Global routing overflows by 92 and 46 tracks before detailed routing.
 * Two mutants survive in fetch control (section Function).
+* CI took 30 min 58 s for commit 184ce47, 58 s over its aim, with the
+  recovery stage in the layout lane (run records, CI time).
 
 What was not run
 ================

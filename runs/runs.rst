@@ -651,10 +651,10 @@ run that decided something is in the file named in the last column.
      - 17,541
      - not recorded
      - recover_3.1.rst
-   * - release 3.1 final layout
-     - d29fc2c
+   * - release 3.1 layout
+     - 722b02e (flow of d29fc2c)
      - 17
-     - GDS, whole sign-off
+     - GDS, whole sign-off, release run
      - +10.0 (sign-off +8.5)
      - 0.0
      - +8.4 (sign-off +6.2)
