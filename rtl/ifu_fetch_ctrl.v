@@ -386,18 +386,28 @@ module ifu_fetch_ctrl (
 
   assign fill_row = {fill_wave[3:0], fill_slot};
 
-  // line request arbiter; the grant is registered and the request issues a cycle later
+  // line request arbiter; the grant is registered and the request issues a cycle later.
+  // Round-robin order starts after the wave whose request issued last: after the grant
+  // itself when it issues now, else after the last issue, which request_mask holds. The
+  // grant stays on a wave that still wants a line while the skid entry is full, so no
+  // other wave can take its turn when the entry drains.
   reg [31:0] grant;
   reg [31:0] request_mask;
   reg skid_valid;
   reg [42:0] skid_addr;
   reg [10:0] skid_tag;
 
-  wire [31:0] contenders = want & ~grant;
-  wire [31:0] contenders_upper = contenders & request_mask;
-  wire [31:0] grant_next = lowest_one((|contenders_upper) ? contenders_upper : contenders);
   wire [31:0] granted = grant & want;
-  wire issue = (|granted) & ~skid_valid;
+  wire grant_wants = |granted;
+  wire issue = grant_wants & ~skid_valid;
+  wire grant_hold = grant_wants & skid_valid;
+  wire [31:0] contenders = want & ~grant;
+  // both searches run beside the issue decision, which only selects between them
+  wire [31:0] after_issue = contenders & above_one(grant);
+  wire [31:0] after_last = contenders & request_mask;
+  wire [31:0] next_after_issue = lowest_one((|after_issue) ? after_issue : contenders);
+  wire [31:0] next_after_last = lowest_one((|after_last) ? after_last : contenders);
+  wire [31:0] grant_next = grant_hold ? grant : (issue ? next_after_issue : next_after_last);
 
   reg [42:0] granted_top;
   reg [42:0] granted_line;

@@ -328,6 +328,9 @@ module grimsby_ifu_tb;
   int fill_latency_max;
   bit fill_in_order;
   int req_ready_percent;
+  // with req_ready_every above 0, ic_req_ready is high only in cycles of that period's phase
+  int req_ready_every;
+  int req_ready_phase;
   int hold_requests;
   int line_delay [bit [42:0]];
   bit [42:0] last_request [32];
@@ -442,6 +445,8 @@ module grimsby_ifu_tb;
     fill_latency_max = 4;
     fill_in_order = 1;
     req_ready_percent = 100;
+    req_ready_every = 0;
+    req_ready_phase = 0;
     hold_requests = 0;
     line_delay.delete();
     requests = 0;
@@ -762,7 +767,10 @@ module grimsby_ifu_tb;
     int w;
 
     // requests
-    ic_req_ready = core_rst_n === 1'b1 && $urandom_range(1, 100) <= req_ready_percent;
+    if (req_ready_every > 0)
+      ic_req_ready = core_rst_n === 1'b1 && cycle % req_ready_every == req_ready_phase;
+    else
+      ic_req_ready = core_rst_n === 1'b1 && $urandom_range(1, 100) <= req_ready_percent;
     if (ic_req_valid === 1'b1 && ic_req_ready) begin
       w = int'(ic_req_tag[7:3]);
       if (ic_req_tag[2:0] != ic_req_addr[2:0])
@@ -3126,6 +3134,61 @@ module grimsby_ifu_tb;
     fill_against_launch();
     fill_against_request();
     final_checks();
+    request_share(0);
+    request_share(1);
+    final_checks();
+  endtask
+
+  // Line requests go to the waves in round-robin order. After a core reset, waves 1 and 17
+  // run straight-line code of one four-word bundle per line, so that each wants a new line
+  // about every third cycle, while the cache takes a request only in cycles of one phase of
+  // eight and returns each fill a cycle later. Over 2,400 cycles each wave must get at
+  // least a third of the requests.
+  task automatic request_share(int phase);
+    localparam int WINDOW = 2400;
+    int waves [2];
+    bit [44:0] start_pc [2];
+    bit [44:0] pc;
+    longint earlier [2];
+    longint count [2];
+    longint total;
+    waves = '{1, 17};
+    start_pc = '{45'h4_0000, 45'h8_0000};
+    wait_responder_idle();
+    core_reset_begin();
+    step(12);
+    core_reset_effects();
+    axi_sync();
+    core_rst_n = 1;
+    step(12);
+    fill_latency_min = 1;
+    fill_latency_max = 1;
+    fill_in_order = 1;
+    // more lines than a wave can get in the window, so that neither wave runs out of code
+    for (int k = 0; k < 2; k++) begin
+      pc = start_pc[k];
+      for (int b = 0; b < 320; b++)
+        pc = code.emit(pc, code.tpl(VALU0, VALU1, SFU, TEX, 4'b0111));
+      void'(code.emit(pc, code.tpl(SCALAR, 0, 0, 0, 0), ACT_STOP));
+    end
+    req_ready_every = 8;
+    req_ready_phase = phase;
+    for (int k = 0; k < 2; k++) begin
+      earlier[k] = wave_requests[waves[k]];
+      launch(waves[k], start_pc[k]);
+    end
+    step(WINDOW);
+    for (int k = 0; k < 2; k++)
+      count[k] = wave_requests[waves[k]] - earlier[k];
+    total = count[0] + count[1];
+    $display("line requests with ic_req_ready in cycles %0d of every 8: wave %0d %0d, wave %0d %0d", phase,
+             waves[0], count[0], waves[1], count[1]);
+    for (int k = 0; k < 2; k++)
+      if (3 * count[k] < total)
+        error($sformatf("wave %0d got %0d of %0d line requests in %0d cycles with ic_req_ready in cycles %0d of every 8",
+                        waves[k], count[k], total, WINDOW, phase));
+    req_ready_every = 0;
+    wait_drain();
   endtask
 
   // the fill of line 0x408 is held while wave 0 parks, then handshaken from three cycles
