@@ -346,8 +346,8 @@ are given in Ports and Registers, section Resets.
        lost, and every register returns to its reset value, so weights and
        thresholds must be written again. The AXI readies fall at the first
        ``axi_clk`` edge at or after ``core_clk`` edge ``k+2``, and an access
-       taken at that edge or already in progress completes with SLVERR and
-       read data 0. The AXI readies return at the first ``axi_clk`` edge at
+       caught by the reset answers as Ports and Registers, section Resets,
+       gives. The AXI readies return at the first ``axi_clk`` edge at
        or after ``core_clk`` edge ``j+3``. After edge ``j+2``,
        ``ic_fill_ready``, ``redir_ready`` and both ``litP_req_ready`` are 1
        and every valid is 0. Fills for requests made before the reset are

@@ -58,12 +58,20 @@ port                dir  width  clock     budget  content
 ==================  ===  =====  ========  ======  ============================
 
 A request stays in the output register until it is taken. At most one new
-request is chosen per cycle, among the 32 waves in round-robin order. The
-cache may return fills in any order and after any delay. The block writes a
-fill only when the wave's window is valid, the slot ``tag[2:0]`` equals
-``addr[2:0]`` and is pending, the address lies in the window and the tag's
-epoch equals the wave's epoch. Every other fill is accepted, dropped and
-counted in DROPPED. The rules for a fill whose slot is cleared or requested
+request is chosen per cycle, among the 32 waves in round-robin order starting
+after the wave whose request was chosen last (wave 0 after a core reset). A
+request chosen while ``ic_req`` is held waits in a one-entry skid entry and
+enters ``ic_req`` when the held request completes. No request is chosen while
+the skid entry is full. The wave's window takes the request when it is
+chosen, and the request is sent even if its wave has since been stopped,
+parked, relaunched or given a redirect.
+
+The cache may return fills in any order and after any delay. The block writes
+a fill only when the wave's window is valid, the slot ``tag[2:0]`` equals
+``addr[2:0]`` and is pending, the address lies in the window, the tag's epoch
+equals the wave's epoch and no line request takes the slot at the end of the
+fill's check cycle. Every other fill is accepted, dropped and counted in
+DROPPED. The rules for a fill whose slot is cleared or requested
 again while it is written, and for tags reused after a core reset or an epoch
 wrap, are given in Grimsby-IFU Specification, section Fetch window and fills.
 A written line with ``ic_fill_error`` set makes each bundle that covers it a
@@ -85,8 +93,9 @@ port                dir  width  clock     budget  content
                                                   state only
 ==================  ===  =====  ========  ======  ============================
 
-The intake holds two redirects, and ``redir_ready`` is 1 while it will have
-room after the current cycle. Redirects are taken from the intake in arrival
+The intake holds two redirects, and ``redir_ready`` is 1 while the intake
+holds fewer than two. A redirect that leaves in the same cycle does not count
+as room. Redirects are taken from the intake in arrival
 order. A redirect handshaked in cycle ``r`` reaches its wave's pending
 register at the end of ``r+1`` at the earliest and is applied at the end of
 ``r+3`` at the earliest. A launch to an idle wave on an idle request port
@@ -141,9 +150,10 @@ at most. Each gets exactly one response, in request order, through a 3-entry
 response buffer (the output register and two entries behind it). A request
 handshaked in cycle ``r`` is read from the macro at the end of ``r+1``, or at
 the end of the cycle after the previous request's read if that is later. The
-read waits one cycle more at every edge that writes the same macro row, which
-can repeat when the row is written in consecutive cycles, and it waits while
-the response buffer has no room for it. The response is valid two cycles
+read waits one cycle at an edge that writes the same macro row. A row is never
+written in consecutive cycles, so a read waits at most one cycle for a write.
+It also waits while the response buffer has no room for it, and a response
+that leaves in the same cycle does not make room. The response is valid two cycles
 after the read edge, so a request with no wait has ``resp_valid`` in ``r+3``,
 and one that waited for one write in ``r+4``. Nothing is forwarded.
 
@@ -198,7 +208,7 @@ idle again within eight ``axi_clk`` cycles of the response handshake.
 An address with ``addr[1:0]`` not 0, or one that no register occupies,
 answers SLVERR with read data 0, and a write to it has no effect. A write to
 a read-only register is ignored and answers OKAY. ``wstrb`` applies per byte
-to every writable register except SNAPSHOT.
+to every writable register except SNAPSHOT and DROPPED.
 
 
 Pin table
@@ -558,7 +568,10 @@ AXI domain, with ``k`` and ``j`` counted in ``axi_clk`` edges:
 The AXI readies are also 0 while the core domain is in reset. They fall at
 the second ``axi_clk`` edge after ``core_rst_n`` falls, which is the first
 ``axi_clk`` edge at or after ``core_clk`` edge ``k+2``. An access taken at
-that edge or already in progress completes with SLVERR and read data 0. After
+that edge or already in progress completes with SLVERR and read data 0,
+except one whose response rises at that edge or earlier, which keeps its
+response. A write counts as taken from the first of its address and data
+handshakes. After
 ``core_rst_n`` rises, the readies return at the first ``axi_clk`` edge at or
 after ``core_clk`` edge ``j+3``, which is the second or third ``axi_clk`` edge
 after the pin rises, so one or two ``axi_clk`` cycles after the core domain
@@ -655,8 +668,13 @@ Where requests meet
        whose slot is cleared or requested again at the edge it is written
        writes the macros, leaves no present bit and is not counted. A slot
        requested again stays pending for the new line.
+   * - a fill in its check cycle and a line request that takes its slot at
+       the end of that cycle
+     - The fill is dropped and counted in DROPPED, and the slot stays
+       pending for the new line.
    * - line requests of several waves
-     - One per cycle in round-robin order. Their order across waves is free.
+     - One per cycle in round-robin order, starting after the wave whose
+       request was chosen last.
    * - fills returned for several requests
      - Any order is accepted.
    * - allocation of a lane and the read that releases it, in one cycle

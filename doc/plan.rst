@@ -282,7 +282,8 @@ Weighted selection
 
 Each wave has a 4-bit credit. Among the ready waves, the arbiter prefers those
 with credit left and takes the first of them in round-robin order, starting
-after the wave it last selected. When none has credit left, it takes the first
+after the wave it last selected. After a core reset the search starts at the
+port's first wave. When none has credit left, it takes the first
 in round-robin order and reloads every credit of the port with its weight, a
 weight of 0 counting as 1. The reload is registered, so it lands at the end of
 the next cycle. In that cycle the arbiter still sees no credit, picks again in
@@ -385,7 +386,10 @@ is accepted.
 With every unit ready, the two ports deliver up to eight slots a clock while
 the queues have room, and six a clock sustained, one for each queue, when
 every queue gets the same share of the slots of each wave's loop and the
-waves' queue sets recur in step, as in the testbench's mixed workload. A
+waves' queue sets recur in step. Loops of six four-slot bundles that cycle
+through the templates (valu0, valu1, sfu, tex), (salu, exp, valu0, valu1)
+and (sfu, tex, salu, exp), each wave starting at its own template and ending
+on a bundle with a salu slot for the loop branch, are such a workload. A
 refused bundle holds its port, and the bundles behind it wait even when they
 name only queues with room. Where the queue sets differ from wave to wave, a
 queue at its threshold that both ports' heads name now and then lets another
@@ -455,8 +459,16 @@ The slot the requested line lands in loses its present and error bits and
 becomes pending. The request carries the line address and the tag
 ``{epoch, wave[4:0], slot[2:0]}``. Parked and idle waves and waves with a
 pending redirect make no requests. One request per cycle is chosen across the
-32 waves in round-robin order and loaded into the ``ic_req`` output register
-when that register is empty or its transfer completes in the same cycle.
+32 waves in round-robin order, starting after the wave whose request was
+chosen last, and from wave 0 after a core reset. A chosen request is loaded
+into the ``ic_req`` output register when that register is empty or its
+transfer completes in the same cycle. A request chosen while ``ic_req`` is
+held waits in a one-entry skid entry and enters ``ic_req`` when the held
+request completes. No request is chosen while the skid entry is full. The
+wave's window takes the request when it is chosen, and the request is sent
+even if its wave has since been stopped, parked, relaunched or given a
+redirect. The fill of a request sent after a relaunch carries the old epoch
+and is dropped and counted.
 
 Prefetch runs two lines ahead of the PC, and lines behind the PC stay until a
 request needs their slot, so a loop of up to six lines runs without fills. A
@@ -471,8 +483,9 @@ In cycle ``f+1`` the returned line is checked against the wave named by its
 tag. It is written only when all of these hold:
 
 * the wave's window is valid and is not cleared at the end of ``f+1``,
-* the slot ``tag.slot`` equals ``addr[2:0]`` and is pending, and no earlier
-  fill for that slot is written at the end of ``f+1``,
+* the slot ``tag.slot`` equals ``addr[2:0]`` and is pending, no earlier
+  fill for that slot is written at the end of ``f+1``, and no line request
+  takes the slot at the end of ``f+1``,
 * ``top-7 <= addr <= top``,
 * ``tag.epoch`` equals the wave's epoch.
 
@@ -515,10 +528,13 @@ two-entry FIFO written straight from the port. Each cycle the oldest entry
 moves into its wave's pending-redirect register when that register is empty.
 A second redirect for a wave whose register is still full waits at the head
 of the intake, and the entries behind it wait too. ``redir_ready`` is a flop
-that is 1 while the intake will have a free entry after the current cycle.
+that is 1 while the intake holds fewer than two redirects. A redirect that
+leaves the intake in the same cycle does not count as room.
 
 A wave whose redirect is at the head of the intake or in its pending register
-makes no line requests and is not ready for selection from the next cycle.
+makes no line requests. It is not ready for selection from the cycle after the
+redirect reaches the head of the intake through the cycle at whose end the
+redirect is applied.
 The wave is checked each cycle for bundles in R1 to R4 of its port, and the
 redirect is applied at the end of the cycle after the first check that finds
 none, so bundles selected before it are delivered and none after it come
@@ -568,7 +584,7 @@ an in-use bit each. Literal pointer ``ptr`` (5 bits) names row
 Allocation
 ----------
 
-A bundle with ``n`` literals (1 to 4) takes the lowest row group ``g``
+A bundle with ``n`` literals (1 to 3) takes the lowest row group ``g``
 (``ptr[4:2]``) of its wave that has at least ``n`` free lanes, and its
 literals take the lowest free lanes of ``g`` in slot order. A bundle that fits
 nowhere waits in S3. Allocation happens once per bundle. The allocated flag
@@ -599,8 +615,9 @@ Because a bundle's literals share one row group, each macro takes at most one
 write per bundle, with the write mask set on the 32-bit halves written. The
 allocation is registered into a write stage, and the macros are written at
 the end of the cycle after the allocation, before the slot can reach a queue
-head. After a hold, bundles of one wave can allocate in consecutive cycles,
-so one row can be written in consecutive cycles.
+head. Two bundles of one wave allocate at least two cycles apart, so a row is
+never written in consecutive cycles and a read waits at most one cycle for a
+write.
 
 Read and release
 ----------------
@@ -611,13 +628,12 @@ is read from its macro at the first edge at which all of these hold:
 * the request was taken at an earlier edge,
 * the same edge does not write the same row of the same macro,
 * the response side, an output register and a two-entry buffer (three
-  entries), has room for the result counting the reads still in flight.
+  entries), has room for the result counting the reads still in flight. A
+  response that leaves in the same cycle does not make room.
 
 A request handshaked in cycle ``r`` is therefore read at the end of ``r+1``
 at the earliest and gives ``resp_valid`` in ``r+3``, or in ``r+4`` after a
-same-row collision. The collision is checked again at every edge, so the
-read waits once more for each further cycle in which the row is written.
-The store never forwards written data. The response register holds ``{32
+same-row collision. The store never forwards written data. The response register holds ``{32
 copies of lit[31], lit[31:0]}``.
 
 ``req_ready`` is a flop. It stays 1 while ``resp_ready`` is held at 1 and no
@@ -830,9 +846,9 @@ Core reset alone
   counters, snapshots, FAULT and DROPPED.
 * Every core valid and ready output is cleared at the first edge at which
   ``rst`` is 1 and stays 0 until the edge after ``rst`` falls. The AXI
-  readies are 0 meanwhile, and an access already taken completes with
-  SLVERR. The edges, and the one edge at which a transfer can still be
-  taken and lost, are given in Ports and Registers, section Resets.
+  readies are 0 meanwhile. The edges, the response of an AXI access caught
+  by the reset, and the one edge at which a transfer can still be taken and
+  lost, are given in Ports and Registers, section Resets.
 * A fill returned after the reset for a request made before it finds no valid
   window, or no pending slot for its line, and is dropped and counted.
 

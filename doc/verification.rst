@@ -105,8 +105,11 @@ Each run is selected with ``+test=NAME``.
        The mixed workload follows and gives ``FIGURE slots_per_kcycle``. Every
        wave ``w`` of both ports loops over six four-slot bundles that rotate
        through three templates (valu0, valu1, sfu, tex; salu, exp, valu0,
-       valu1; sfu, tex, salu, exp) from template ``w mod 3``, with the loop
-       branch on a salu slot of the last bundle. Each port therefore offers
+       valu1; sfu, tex, salu, exp) from template ``w mod 3``. The loop
+       branch is on a salu slot of the last bundle. Where the last bundle
+       would take the first template, which has no salu slot (``w mod 3``
+       equal to 1), the last two bundles swap, so every wave's loop ends on
+       a bundle with a salu slot. Each port therefore offers
        every queue one sixth of its slots (4 of the 24 slots of a loop). Any
        two of these bundles name at least two queues in common, so both ports'
        bundles compete for room in every cycle. The figure is the slots
@@ -225,7 +228,12 @@ Each run is selected with ``+test=NAME``.
        handshake of a launch to 0x1000 (slot 0 for both), and the fill of
        0x408, skipped by a branch, from eight cycles before to two after the
        request for 0x410 takes its slot. The real fills of 0x400 and 0x410
-       are late, so a stale present bit would deliver 0x408's words.
+       are late, so a stale present bit would deliver 0x408's words. After a
+       core reset, waves 1 and 17 on straight-line code of one four-word
+       bundle a line, with ``ic_req_ready`` high in one cycle of every eight
+       (each phase of the two in turn) and each fill a cycle after its
+       request. Each wave must get at least a third of the line requests
+       over 2,400 cycles.
      - R3, R11, R7, model rule 4
    * - literals
      - Every literal read in the first cycle its slot is seen, with entries

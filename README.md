@@ -4,7 +4,7 @@ Grimsby-IFU is the bundle fetch and slot-steering unit of a GPU shader core.
 It holds the PCs of the core's 32 resident waves, fetches 256-bit lines from
 the instruction cache into per-wave windows, reads one bundle per clock on
 each of two issue ports, splits it by its template into up to four slots and
-four literals, and steers the slots into six execution-unit queues. It is
+three literals, and steers the slots into six execution-unit queues. It is
 closed as one flat block, `grimsby_ifu`, on ASAP7 with RVT and LVT cells only.
 Release 3.1 is the power and area recovery of the 1.15 GHz grade: `core_clk`
 0.869 ns and `axi_clk` 1.738 ns at the SS corner, the registers of revision
