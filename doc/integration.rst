@@ -289,6 +289,10 @@ reset to the AXI side (``u_csr.reset_hold`` to ``u_csr.core_reset_seen`` for
 hold), and into ``core_clk`` they are the AXI request handshake
 (``u_csr.req`` to ``u_csr.ack`` for hold).
 
+These figures are those of the 1.0 layout at 0.952 ns. The window of the 3.1
+layout is given in section Release 3.1. The 3.0 layout's window has not been
+measured, so the window above does not hold for 3.0.
+
 
 Resets
 ======
@@ -811,6 +815,25 @@ Timing arcs
 
   The block's port budgets hold in sign-off in every mode. A top that kept
   3.0's margins on these arcs should be timed again with the 3.1 views.
+
+Skew between the clock pins
+  ``make crossing-report`` on the 3.1 layout (final DEF md5 0ba860e4), with
+  the pins aligned, gives:
+
+  ===========================  =========  ===========  ==========
+  direction                    endpoints  setup at SS  hold at FF
+  ===========================  =========  ===========  ==========
+  ``core_clk`` to ``axi_clk``  45         +227.5 ps    +44.4 ps
+  ``axi_clk`` to ``core_clk``  240        +25.4 ps     +34.8 ps
+  ===========================  =========  ===========  ==========
+
+  The ``axi_clk`` pin may rise at most 25.4 ps after the ``core_clk`` pin
+  and at most 34.8 ps before it, at every corner. The late side is now set
+  by setup into ``core_clk`` of the AXI request (``u_csr.req_write`` to
+  ``u_csr.ack_data``), which has one ``core_clk`` period of 0.869 ns, and
+  the early side by hold of ``u_csr.req`` to ``u_csr.ack``. Hold at SS and
+  setup at FF are larger in both directions (96.0 and 100.0 ps, 526.8 and
+  420.2 ps).
 
 Power and leakage
   The workload power is 74.75 mW against 110.35 mW, 26.66 mW of it outside

@@ -298,6 +298,36 @@ continuous-integration run of the same commit shared the machine during its
 last 21 minutes. Commits after 722b02e change only records, documents and
 CI's CPU sets (commit 184ce47). Release 3.1 is commit 722b02e.
 
+Skew between the clock pins
+===========================
+
+The integration notes gave the window of the 1.0 layout at 0.952 ns for the
+skew that the top may leave between the clock pins (29.7 ps late, 40.3 ps
+early), while the 3.1 run record of the register gates read hold at FF of
++24.7 ps on ``ack_data`` to ``s_axi_rdata`` on a trial layout. The release
+layout was rebuilt from a fresh clone of 722b02e (final DEF md5 0ba860e4,
+equal to the recorded one), and ``make crossing-report`` ran on it at both
+corners::
+
+    clock crossing report, corner slow, 6_final.def with 6_final_slow.spef
+      core_clk to axi_clk  setup   227.5 ps over    45 endpoints, worst u_csr.ack_error/QN to u_csr.s_axi_rdata[11]/D
+      core_clk to axi_clk  hold     96.0 ps over    45 endpoints, worst u_csr.ack_data[15]/QN to u_csr.s_axi_rdata[15]/D
+      axi_clk  to core_clk setup    25.4 ps over   240 endpoints, worst u_csr.req_write/QN to u_csr.ack_data[10]/D
+      axi_clk  to core_clk hold    100.0 ps over   240 endpoints, worst u_csr.req/QN to u_csr.ack/D
+    clock crossing report, corner fast, 6_final.def with 6_final_fast.spef
+      core_clk to axi_clk  setup   526.8 ps over    45 endpoints, worst u_csr.ack_error/QN to u_csr.s_axi_rdata[30]/D
+      core_clk to axi_clk  hold     44.4 ps over    45 endpoints, worst u_csr.ack_data[15]/QN to u_csr.s_axi_rdata[15]/D
+      axi_clk  to core_clk setup   420.2 ps over   240 endpoints, worst u_csr.req_write/QN to u_csr.ack_data[10]/D
+      axi_clk  to core_clk hold     34.8 ps over   240 endpoints, worst u_csr.req/QN to u_csr.ack/D
+
+(Register names are shortened by their cell suffixes.) A late ``axi_clk``
+pin is bounded by the smaller of hold into ``axi_clk`` and setup out of it,
+25.4 ps, and an early one by the smaller of the other two, 34.8 ps. Against
+1.0 the late side moved from hold to setup, because the AXI request reaches
+``core_clk`` in one period of 0.869 ns. The integration notes, section
+Release 3.1, now give this window, and the 1.0 section says that its window
+is 1.0's. The 3.0 layout was not rebuilt, so its window is not known.
+
 Open
 ====
 
