@@ -131,6 +131,9 @@ runs/layout_3.0.png: $(BUILD_DIR)/$(DESIGN).png
 runs/layout_3.1.png: $(BUILD_DIR)/$(DESIGN).png
 	convert $< -resize 600x -colors 64 $@
 
+runs/layout_3.2.png: $(BUILD_DIR)/$(DESIGN).png
+	convert $< -resize 600x -colors 64 $@
+
 # floorplan and placement with each queue's registers in its colour and the spares in black
 MACRO_LEFS = $(foreach name,fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
 

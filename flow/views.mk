@@ -8,8 +8,8 @@ VIEWS_SETUP = flow/lib/load.tcl $(FLOW_DIR)/setup.tcl
 VIEWS_COPIED = .odb .def .gds _slow.spef _fast.spef
 PORT_VIEWS = $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_pins.txt
 COMMITTED_VIEWS = $(PORT_VIEWS) $(DESIGN)_spares.txt
-# release 1.0's views stand in views/, those of later releases in views/1.1 to views/3.0
-COMMITTED_VIEWS_DIR = views/3.1
+# release 1.0's views stand in views/, those of later releases in views/1.1 to views/3.2
+COMMITTED_VIEWS_DIR = views/3.2
 
 export VIEWS_DIR
 

@@ -24,17 +24,17 @@ model = ["models/fakeregfile_128x64.v"]
 # hand-off views, rebuilt by make views
 # The outline, pins and spare grid are those of releases 2.0 and 3.0, so the LEF abstract,
 # the pin order and the spare map are held to 3.0's committed copies. The Liberty abstracts
-# are release 3.1's own, committed by make update-views.
+# are release 3.2's own, committed by make update-views.
 [[rebuilt]]
 committed = "views/3.0/grimsby_ifu.lef"
 built = "$build/views/grimsby_ifu.lef"
 
 [[rebuilt]]
-committed = "views/3.1/grimsby_ifu_ss.lib"
+committed = "views/3.2/grimsby_ifu_ss.lib"
 built = "$build/views/grimsby_ifu_ss.lib"
 
 [[rebuilt]]
-committed = "views/3.1/grimsby_ifu_ff.lib"
+committed = "views/3.2/grimsby_ifu_ff.lib"
 built = "$build/views/grimsby_ifu_ff.lib"
 
 [[rebuilt]]
