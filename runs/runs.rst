@@ -663,3 +663,15 @@ run that decided something is in the file named in the last column.
      - 17,533
      - 80,600
      - release_3.1.rst
+   * - release 3.2 layout, line-request order
+     - b83d32b (flow of bd7020e)
+     - 17
+     - GDS, whole sign-off, release run
+     - +10.1 (sign-off +12.5)
+     - 0.0
+     - +9.1 (sign-off +8.0)
+     - 87 / 42
+     - 0
+     - 17,452
+     - 79,196
+     - release_3.2.rst

@@ -1,22 +1,22 @@
 name,figure,value
 grimsby_ifu,bench_burst_slots_per_kcycle,8000
 grimsby_ifu,bench_latency_cycles,6
-grimsby_ifu,bench_shuffled_slots_per_kcycle,5999.7
+grimsby_ifu,bench_shuffled_slots_per_kcycle,5999.6
 grimsby_ifu,bench_slots_per_kcycle,6000
 grimsby_ifu,bench_split_slots_per_kcycle,6000
-grimsby_ifu,cell_area_um2,13419.2
+grimsby_ifu,cell_area_um2,13338.5
 grimsby_ifu,core_area_um2,30228.5
 grimsby_ifu,die_area_um2,30987.4
 grimsby_ifu,excepted_endpoints,8
 grimsby_ifu,exceptions,4
-grimsby_ifu,hold_slack_ns,0.006162
+grimsby_ifu,hold_slack_ns,0.008019
 grimsby_ifu,max_delays_ns,10.869
 grimsby_ifu,period_ns,0.869
-grimsby_ifu,power_mw,74.754
-grimsby_ifu,setup_slack_ns,0.00846
-grimsby_ifu,synth_cells,69924
+grimsby_ifu,power_mw,74.8636
+grimsby_ifu,setup_slack_ns,0.012478
+grimsby_ifu,synth_cells,68731
 grimsby_ifu,timed_endpoints,80416
-grimsby_ifu,wire_length_um,758086
+grimsby_ifu,wire_length_um,755301
 grimsby_ifu_21,bench_burst_slots_per_kcycle,8000
 grimsby_ifu_21,bench_latency_cycles,6
 grimsby_ifu_21,bench_shuffled_slots_per_kcycle,5999.7
