@@ -289,9 +289,10 @@ reset to the AXI side (``u_csr.reset_hold`` to ``u_csr.core_reset_seen`` for
 hold), and into ``core_clk`` they are the AXI request handshake
 (``u_csr.req`` to ``u_csr.ack`` for hold).
 
-These figures are those of the 1.0 layout at 0.952 ns. The window of the 3.1
-layout is given in section Release 3.1. The 3.0 layout's window has not been
-measured, so the window above does not hold for 3.0.
+These figures are those of the 1.0 layout at 0.952 ns. The windows of the
+3.1 and 3.2 layouts are given in sections Release 3.1 and Release 3.2. The
+3.0 layout's window has not been measured, so the window above does not
+hold for 3.0.
 
 
 Resets
@@ -843,6 +844,74 @@ Power and leakage
   leakage at SS and 1.559 mW at FF, against 1.888 mW and 1.565 mW for 3.0,
   and the RVT share of the routed cells is 95.1% (81.3% in 3.0). All are
   estimates.
+
+Release 3.2
+===========
+
+Release 3.2 is release 3.1 with the line-request order mended (Grimsby-IFU
+Specification, section Line requests), laid out anew by the same flow at
+0.869 ns (run records, Release 3.2). Its LEF abstract, pin order and spare
+map equal 3.0's byte for byte, so it drops into the slot of 3.0 and 3.1, and
+its Liberty abstracts at SS and FF are new. Its views are committed under
+``views/3.2/``.
+
+Registers and function
+  Revision 2, with every cycle of Ports and Registers. Line requests are
+  chosen in round-robin order starting after the wave whose request was
+  chosen last, and a wave keeps its turn while the skid entry is full. In
+  3.1, with ``ic_req_ready`` high in one cycle of an even period, one
+  request-bound wave could take every request while another waited. The
+  order across waves is the only change at the ports.
+
+Clocks
+  The ``core_clk`` registers' mean arrival at SS is 273.5 ps and the port
+  registers lie within 16.8 ps of it (limit 43.5 ps). ``axi_clk`` arrives
+  at 271.1 ps at SS (3.1: 255.5 ps). The memory clocks arrive at 244.6 to
+  256.2 ps at SS (mean 249.5 ps).
+
+Skew between the clock pins
+  ``make crossing-report`` on the 3.2 layout (final DEF md5 dd8044a5),
+  with the pins aligned, gives:
+
+  ===========================  =========  ===========  ==========
+  direction                    endpoints  setup at SS  hold at FF
+  ===========================  =========  ===========  ==========
+  ``core_clk`` to ``axi_clk``  45         +241.4 ps    +26.5 ps
+  ``axi_clk`` to ``core_clk``  240        +19.1 ps     +37.2 ps
+  ===========================  =========  ===========  ==========
+
+  The ``axi_clk`` pin may rise at most 19.1 ps after the ``core_clk`` pin,
+  bound by setup of the AXI request into ``core_clk`` (``u_csr.req_write``
+  to ``u_csr.ack_data``), and at most 37.2 ps before it, bound by hold of
+  the weight write (``u_csr.w_data`` to ``weight_byte``), at every corner.
+  Hold at SS and setup at FF are larger in both directions (59.1 and
+  89.6 ps, 529.2 and 409.8 ps). The late side is 6.3 ps narrower than
+  3.1's, since ``axi_clk`` now arrives later against ``core_clk``.
+
+Timing arcs
+  Against 3.1, 1,892 of 4,472 tables at SS moved by more than 10 ps at some
+  point of the table (1,545 at the middle of the table), the largest by
+  231.5 ps. At the middle of the tables at SS:
+
+  * Clock to output of ``s_axi_rvalid`` rose by 159 and 167 ps, of
+    ``q_tex_valid`` by 70 and 107 ps, of ``q_salu_valid`` by 89 ps and of
+    ``ic_fill_ready`` by 42 and 85 ps. The ``ic_req_addr`` outputs moved
+    by -80 to +79 ps.
+  * The setup of ``s_axi_wvalid`` rose by 83 and 88 ps. The setup of
+    ``ic_fill_data``, ``ic_fill_addr`` and ``ic_fill_tag`` moved by -46 to
+    +51 ps, and of ``redir_pc`` by -33 to +45 ps.
+  * The minimum period of ``axi_clk`` is 673 ps at SS (3.1: 572 ps) and of
+    ``core_clk`` 858.9 ps (3.1: 862.6 ps).
+
+  At FF 1,217 tables moved by more than 10 ps, the largest by 98.0 ps. The
+  block's port budgets hold in sign-off in every mode. A top timed with
+  the 3.1 views should be timed again with the 3.2 views.
+
+Power and leakage
+  The workload power is 74.86 mW, 26.81 mW of it outside the macros (3.1:
+  74.75 and 26.66 mW). The Liberty abstracts give 1.797 mW of leakage at
+  SS and 1.559 mW at FF (3.1: 1.786 and 1.559 mW), and the RVT share of
+  the routed cells is 93.6% (3.1: 95.1%). All are estimates.
 
 Open items
 ==========

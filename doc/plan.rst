@@ -812,9 +812,9 @@ macro and drives the macro's own clock buffer. It is clocked through a tap
 buffer from the inner tree net that brings the macro's clock pin nearest the
 layout flow's target at SS, so that the macros are clocked ahead of the
 registers that drive them, on which the hold of the macro inputs rests. In
-release 3.1 they arrive at 243.8 to 257.0 ps at SS, on average 22.9 ps
-ahead of the registers' mean of 274.1 ps, where release 3.0 had 238 to
-240 ps against 262.9 ps (run records, Release 3.1).
+release 3.2 they arrive at 244.6 to 256.2 ps at SS, on average 24.0 ps
+ahead of the registers' mean of 273.5 ps, where release 3.0 had 238 to
+240 ps against 262.9 ps (run records, Release 3.2).
 
 
 Resets
@@ -1413,6 +1413,15 @@ The RTL is frozen again for release 3.1 at commit 2e0e859, which joins the
 memory clock gates and the register clock gates. The revision 2 testbench
 passes unmodified on it, and the RTL assertions check that every memory
 gate is open whenever its memory's enable is asserted.
+
+Release 3.2 line-request order
+------------------------------
+
+Release 3.2 changes only the choice of line requests in fetch control. The
+grant stays on a wave that still wants a line while the skid entry is full,
+and the next grant is searched after the grant when it issues and after the
+last issued wave otherwise (section Line requests). The RTL is frozen for
+release 3.2 at commit bd7020e.
 
 IR drop
 -------

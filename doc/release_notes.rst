@@ -4,11 +4,30 @@ Grimsby-IFU Release Notes
 
 A release of ``grimsby_ifu`` is a commit from which ``make signoff``, in a
 fresh clone with an empty ``build/``, rebuilds the block and signs it off.
-Release 3.1 is the power and area recovery of the 1.15 GHz grade, a new
+Release 3.2 mends the order of line requests in a new layout of the 1.15
+GHz grade. Release 3.1 is that grade's power and area recovery, a new
 base-layer implementation of revision 2 for 3.0's slot, and release 3.0 is
 that grade's first implementation. Release 2.0 is the 1.05 GHz base-layer implementation, release
 2.1 its first metal-only change, and releases 1.1 and 1.0 stay signed off on
 their own commits.
+
+Release 3.2
+===========
+
+Release 3.2 keeps release 3.1's grade, registers, outline, pins, macro
+places, spare grid and flow, so its LEF abstract, pin order and spare map
+equal 3.0's byte for byte. Fetch control chooses line requests in
+round-robin order starting after the wave whose request was chosen last,
+and a wave keeps its turn while the skid entry is full (Grimsby-IFU
+Specification, section Line requests). In 3.1 two request-bound waves, with
+the cache taking a request in one cycle of every eight, gave one wave every
+request and the other none after its first. The testbench's ``fills`` run
+checks that case at both phases. The layout is new, with a workload power
+of 74.86 mW and a cell area of 13,338.5 um2. The README gives its targets
+and results and its open items, the run records (Release 3.2: line-request
+order at 1.15 GHz) the runs, and the integration notes (section Release
+3.2) what an integrator sees. Release 3.1 stays what commit 722b02e builds,
+with its views under ``views/3.1/``.
 
 Release 3.1
 ===========
@@ -21,11 +40,138 @@ memory clocks and enable-loaded register groups are clock-gated
 3.1 power changes), the flow times ``scan_en`` as sign-off does, and a
 stage after routing sizes cells down and takes them back to RVT. The
 workload power is 74.75 mW against 110.35 mW and the cell area 13,419.2 um2
-against 14,275.6 um2. The README gives its targets and results and its open
-items, the run records (Release 3.1: power and area recovery at 1.15 GHz)
-the runs, and the integration notes (section Release 3.1) what an
+against 14,275.6 um2. Section Targets and results of 3.1 gives its targets
+and results, and the run records (Release 3.1: power and area recovery at
+1.15 GHz) its open items and runs, and the integration notes (section Release 3.1) what an
 integrator sees. Release 3.0 stays what commit 8333995 builds, with its
 views under ``views/3.0/``.
+
+Targets and results of 3.1
+--------------------------
+
+The table is the one that the README gave for release 3.1. Release 3.1 is
+commit 722b02e: ``make signoff`` in a fresh clone of it with an empty
+``build/`` rebuilt the layout and its views and ended in ``SIGNOFF PASS
+grimsby_ifu: 29 passed``, with every project check and both wrap runs
+passing, in 118 minutes. Figures are from the whole sign-off run of that
+layout (final DEF md5 0ba860e4) unless the row names another source, and
+slack is from sign-off's own timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - workload power
+     - at most 104.8 mW (goal)
+     - 74.75 mW (3.0: 110.35 mW), estimate
+     - sign-off ``power``, ``goals``
+   * - power outside the macros
+     - at least 5% below 3.0's 41.03 mW
+     - 26.66 mW, 35.0% below; macros 48.09 mW against 69.32 (estimate)
+     - sign-off ``power`` split (``runs/power_table_3.1.txt``)
+   * - leakage at SS
+     - not above 3.0's 1.888 mW
+     - 1.786 mW (1.559 mW at FF)
+     - Liberty abstracts, ``views/3.1/``
+   * - cell area
+     - at most 14,000 um2 (goal)
+     - 13,419.2 um2 (3.0: 14,275.6)
+     - sign-off ``placement``, ``goals``
+   * - core_clk
+     - 0.869 ns (1.15 GHz) at SS, 0.63 V, 100 C
+     - setup slack +8.5 ps (func), +4.65 ns (shift)
+     - sign-off ``slack``
+   * - axi_clk
+     - 1.738 ns, divided from core_clk, edge-aligned
+     - timed with core_clk
+     - sign-off ``slack``
+   * - hold
+     - 8 ps uncertainty, both modes
+     - hold slack +6.2 ps at FF in both modes
+     - sign-off ``slack``
+   * - flow's own timing
+     - agrees with sign-off
+     - routed setup +10.0 ps at SS, hold +8.4 ps at FF in both modes
+     - flow gate (``make gate-route``)
+   * - sizing and Vt recovery
+     - setup kept at 10 ps at SS, hold unchanged
+     - +10.0 ps in the flow's timer, +8.5 ps in sign-off's (open)
+     - ``make recover``, sign-off ``slack``
+   * - uncertainty, derates, port budgets
+     - 30/55/8 ps, 5% OCV, 380/475/430/520/760 ps
+     - held by the SDC
+     - sign-off ``sdc``, ``constrained``, ``exceptions``
+   * - clock skew, port registers
+     - sign-off's 5% or 30 ps
+     - core_clk port registers within 19.5 ps of their mean at SS (limit 43.5 ps)
+     - sign-off ``clocks``
+   * - memory clocks
+     - 238 to 240 ps at SS, as 3.0
+     - 243.8 to 257.0 ps, 22.9 ps ahead of the registers' mean (open)
+     - ``make clock-report``
+   * - hold buffers
+     - fewer, port registers at most about 20 ps early
+     - 2,155 (3.0: 2,616), 4 port-register chains of four (3.0: 128 of four or more)
+     - ``make hold-buffers``
+   * - latency, selection to queue write
+     - at most 7 cycles
+     - 6
+     - bench ``latency``, sign-off ``goals``
+   * - burst throughput
+     - 8 slots a clock
+     - 8,000 slots per 1,000 cycles
+     - bench ``workload``, sign-off ``goals``
+   * - sustained throughput
+     - 6 slots a clock
+     - 6,000.0 on the mixed workload; 5,999.7 on the shuffled mix (not a target)
+     - bench ``workload``, sign-off ``goals``
+   * - drop-in for 3.0
+     - outline, pins, macro places and spare grid of 3.0
+     - LEF, pin order and spare map equal 3.0's byte for byte; 68 spare groups, none used
+     - sign-off ``rebuilt``, ``make check-pins``, ``make check-spares``
+   * - Vt
+     - no SLVT, RVT at least 30%
+     - no SLVT instance or GDS cell; RVT 87.2% placed, 89.0% after the tree, 95.1% routed
+     - ``make vt-all``
+   * - outline
+     - 192.564 x 160.92 um, goal 30,900 to 31,000 um2
+     - 30,987 um2, as 3.0
+     - sign-off ``goals``
+   * - starting utilization
+     - floorplan check 56 +/- 2%
+     - 54.9% with spares (3.0: 56.9%)
+     - ``make check-floorplan``
+   * - static IR drop
+     - 3% on VDD and VSS, 1.5 mW a macro
+     - 1.25% (estimate)
+     - sign-off ``ir``
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 router violations, no DRC rule beyond the stock ones, LVS clean
+     - sign-off ``drc``, ``lvs``, ``routing``
+   * - global-route overflow
+     - none before detailed routing, if the netlist allows
+     - 92 tracks at the first route, 46 after repair (open)
+     - route stage log
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.5% of lines, 99.7% of branches; 30 of 30 and 18 of 20
+     - sign-off ``coverage``, ``mutants``
+   * - equivalence
+     - final netlist equal to RTL
+     - proved
+     - sign-off ``equiv``, ``rtl``; ``make equiv``
+   * - scan
+     - 16 chains, axi_clk flops apart, spare flops scanned
+     - 15 core chains of 1,268 or 1,269 flops, one axi_clk chain of 111, all shift
+     - ``make scan-sim``
+   * - CI time
+     - aim of 30 minutes
+     - 30 min 58 s for commit 184ce47, 22 steps passed, 58 s over the aim (open) (run records, CI time)
+     - ``.ci/run``
 
 Release 3.0
 ===========
@@ -40,8 +186,8 @@ Registers kept (Grimsby-IFU Specification, section Release 3.0 timing
 changes). The 2.1 metal-only route (its patches, start hash, configuration,
 stage and view comparison) has left make and CI, and releases 2.0 and 2.1
 stay what commit 5a81522 builds, with their views under ``views/2.0/`` and
-``views/2.1/`` and their records in ``runs/``. The README gives the targets
-and results, run records, Release 3.0: the 1.15 GHz speed grade, the runs,
+``views/2.1/`` and their records in ``runs/``. Section Targets and results
+of 3.0 gives the targets and results, run records, Release 3.0: the 1.15 GHz speed grade, the runs,
 and the integration notes, section Release 3.0, what an integrator sees.
 
 Targets and results of 3.0
