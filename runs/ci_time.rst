@@ -434,3 +434,28 @@ took 2,106 s there and about 4,470 s in the release run on this machine,
 so this machine runs these steps at about half that speed. The routed
 checks wait behind the ECO stage and the first checks of their lane; the
 CI aim is listed open.
+
+Release 3.2 layout
+------------------
+
+A fresh clone of commit 2e5ce63 (release 3.2's layout, CI as in 184ce47)
+ran ``.ci/run`` alone on the machine, with an empty HOME and a bare
+environment (``env -i`` with ``PATH``, ``HOME``, ``FLOW_HOME`` and
+``PYTHON_EXE`` only). The step results::
+
+  function         passed          0      778
+  place            passed          0       55
+  early            passed        778      169
+  flow             passed         56      846
+  eco              passed        902       63
+  routed-layers    passed        947       90
+  eco-equivalence  passed        968       35
+  wall time: 1037 s
+  failed steps: none
+  22 passed, 0 failed
+
+Its final DEF (md5 dd8044a5) equals the release layout's. The run took 17
+minutes 17 seconds, inside the aim of 30. The machine of the 3.2 runs is
+faster than that of the 3.1 runs: the flow took 846 s against 1,509 s, and
+the whole sign-off 2,148 s against about 4,470 s. On the slower machine the
+layout lane would again set the time, so the margin rests on the machine.

@@ -61,7 +61,7 @@ and those of earlier releases are in the Grimsby-IFU Release Notes.
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and of branches; 30 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
 | equivalence | final netlist equal to RTL | proved | sign-off `equiv`, `rtl`; `make equiv` |
 | scan | 16 chains, axi_clk flops apart, spare flops scanned | 15 core chains of 1,268 or 1,269 flops, one axi_clk chain of 111, all shift | `make scan-sim` |
-| CI time | aim of 30 minutes | not yet measured on release 3.2; 30 min 58 s for commit 184ce47 of 3.1 (run records, CI time) | `.ci/run` |
+| CI time | aim of 30 minutes | 17 min 17 s for commit 2e5ce63, 22 steps passed (run records, CI time); 30 min 58 s for 3.1 on a machine of about half the speed | `.ci/run` |
 
 ## Open
 
@@ -94,7 +94,6 @@ and those of earlier releases are in the Grimsby-IFU Release Notes.
   cycle of a new queue threshold (review table R30), the refusal counts as
   ranges in traffic, and a SNAPSHOT or DROPPED write caught by an AXI reset
   remain as in 3.0 (release notes).
-* CI time has not been measured on release 3.2 yet.
 * No flat chip timing with the block has been run.
 
 ## Layout of the repository
