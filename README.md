@@ -6,11 +6,12 @@ the instruction cache into per-wave windows, reads one bundle per clock on
 each of two issue ports, splits it by its template into up to four slots and
 three literals, and steers the slots into six execution-unit queues. It is
 closed as one flat block, `grimsby_ifu`, on ASAP7 with RVT and LVT cells only.
-Release 3.2 is the 1.15 GHz grade with line requests chosen in round-robin
-order, starting after the wave whose request was chosen last: `core_clk`
-0.869 ns and `axi_clk` 1.738 ns at the SS corner, the registers of revision
-2, and 3.0's outline, pins, macro places and spare grid, with the memory
-clocks and the enable-loaded registers clock-gated. `QUEUE_DEPTH` is 17.
+Release 3.2 is the 1.15 GHz grade (`core_clk` 0.869 ns and `axi_clk`
+1.738 ns at the SS corner) with the registers of revision 2, in 3.0's
+outline, pins, macro places and spare grid, with the memory clocks and the
+enable-loaded registers clock-gated. It chooses line requests in
+round-robin order starting after the wave whose request was chosen last.
+`QUEUE_DEPTH` is 17.
 
 ![layout](runs/layout_3.2.png)
 
