@@ -290,9 +290,8 @@ hold), and into ``core_clk`` they are the AXI request handshake
 (``u_csr.req`` to ``u_csr.ack`` for hold).
 
 These figures are those of the 1.0 layout at 0.952 ns. The windows of the
-3.1 and 3.2 layouts are given in sections Release 3.1 and Release 3.2. The
-3.0 layout's window has not been measured, so the window above does not
-hold for 3.0.
+3.0, 3.1 and 3.2 layouts are given in sections Release 3.0, Release 3.1 and
+Release 3.2.
 
 
 Resets
@@ -762,6 +761,24 @@ Timing arcs
   minimum period of ``axi_clk`` is 567 ps at SS (541 in 2.0), far below the
   1,738 ps period. The block's port budgets hold in sign-off in every mode
   (run records, Release 3.0).
+
+Skew between the clock pins
+  ``make crossing-report`` on the 3.0 layout (final DEF md5 f9f5589a), with
+  the pins aligned, gives:
+
+  ===========================  =========  ===========  ==========
+  direction                    endpoints  setup at SS  hold at FF
+  ===========================  =========  ===========  ==========
+  ``core_clk`` to ``axi_clk``  46         +340.5 ps    +28.0 ps
+  ``axi_clk`` to ``core_clk``  528        +41.8 ps     +38.2 ps
+  ===========================  =========  ===========  ==========
+
+  The ``axi_clk`` pin may rise at most 28.0 ps after the ``core_clk`` pin,
+  bound by hold of the core reset into the AXI side (``u_csr.reset_hold``
+  to ``u_csr.core_reset_seen``), and at most 38.2 ps before it, bound by
+  hold of ``u_csr.req`` to ``u_csr.ack``, at every corner. Hold at SS and
+  setup at FF are larger in both directions (73.1 and 102.6 ps, 578.6 and
+  404.3 ps).
 
 Power and leakage
   The Liberty abstracts give 1.888 mW of leakage at SS and 1.565 mW at FF,

@@ -350,6 +350,30 @@ redirect into the window whose held bits differ between slots that differ
 only in bit 2. The revision 2 bench is locked, so these tests wait for its
 next revision, and both stand as open items.
 
+Skew between the clock pins
+===========================
+
+The 3.0 layout was rebuilt later from a fresh clone of 8333995 (final DEF
+md5 f9f5589a, equal to the release run's), and ``make crossing-report``
+ran on it at both corners::
+
+    clock crossing report, corner slow, 6_final.def with 6_final_slow.spef
+      core_clk to axi_clk  setup   340.5 ps over    46 endpoints, worst u_csr.ack/QN to u_csr.s_axi_rdata[24]/D
+      core_clk to axi_clk  hold     73.1 ps over    46 endpoints, worst u_csr.ack_data[30]/QN to u_csr.s_axi_rdata[30]/D
+      axi_clk  to core_clk setup    41.8 ps over   528 endpoints, worst u_csr.req_write/QN to u_csr.ack_data[3]/D
+      axi_clk  to core_clk hold    102.6 ps over   528 endpoints, worst u_csr.req/QN to u_csr.ack/D
+    clock crossing report, corner fast, 6_final.def with 6_final_fast.spef
+      core_clk to axi_clk  setup   578.6 ps over    46 endpoints, worst u_reset_sync_core.stage2_n/QN to u_csr.core_reset_seen/D
+      core_clk to axi_clk  hold     28.0 ps over    46 endpoints, worst u_csr.reset_hold/QN to u_csr.core_reset_seen/D
+      axi_clk  to core_clk setup   404.3 ps over   528 endpoints, worst u_csr.req_write/QN to u_csr.ack_data[3]/D
+      axi_clk  to core_clk hold     38.2 ps over   528 endpoints, worst u_csr.req/QN to u_csr.ack/D
+
+(Register names are shortened by their cell suffixes.) The ``axi_clk`` pin
+may rise at most 28.0 ps after the ``core_clk`` pin, bound by hold of the
+core reset into the AXI side, and at most 38.2 ps before it, bound by hold
+of the AXI request into ``core_clk``. The integration notes, section Release
+3.0, give this window.
+
 What was not run
 ================
 

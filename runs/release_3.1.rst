@@ -326,7 +326,7 @@ pin is bounded by the smaller of hold into ``axi_clk`` and setup out of it,
 1.0 the late side moved from hold to setup, because the AXI request reaches
 ``core_clk`` in one period of 0.869 ns. The integration notes, section
 Release 3.1, now give this window, and the 1.0 section says that its window
-is 1.0's. The 3.0 layout was not rebuilt, so its window is not known.
+is 1.0's. The 3.0 layout's window is in the 3.0 run record.
 
 Open
 ====
